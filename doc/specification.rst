@@ -481,20 +481,32 @@ timing needs them.
 Each rail is fed from bumps on a 50 um pitch. VDD bumps are at
 (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the die's
 lower-left corner, which gives 120 VDD bumps (6 columns of 20) and 114 VSS bumps
-(6 columns of 19) on the 304.67 x 984.69 um die.
-The layers carry the grid as below.
+(6 columns of 19) on the 304.67 x 984.69 um die. The east column of VSS bumps
+stands at the die's edge, and its pads reach the straps on the die. The layers
+carry the grid as below.
 
 ======  ==========  =====  =====================================================================================
 Layer   Direction   Level  Use
 ======  ==========  =====  =====================================================================================
-M9      vertical    top    straps under the bump columns, alternating VDD and VSS every 25 um, power only
-M8      horizontal  top    straps under the bump rows, alternating VDD and VSS every 25 um, power only
-M7      vertical    top    a VDD and VSS pair every 20 um or closer over the column and the strips, with vias to
-                           the slices' M6 pins and the top's own M6 straps
+M9      vertical    top    1.8 um straps, a VDD and VSS pair every 5.6 um, power only; two or three straps of a
+                           bump's net lie under its 16 um pad
+M8      horizontal  top    1.8 um straps, a VDD and VSS pair every 10 um, power only; every fifth strap of a net
+                           runs under a row of its bumps
+M7      vertical    top    0.544 um straps, a VDD and VSS pair every 10.8 um over the column and the strips, with
+                           vias to the slices' M6 pins and the top's own M6 straps
 M6      horizontal  both   slice straps (the slice's power pins), top straps in the strips and channels
 M5      vertical    both   straps, and over each SRAM straps across its M4 supply stripes
 M2, M1  horizontal  both   rails under the cell rows
 ======  ==========  =====  =====================================================================================
+
+M8 and M9 straps are 1.8 um wide because the rules allow no wider metal on
+those layers. Their sheet resistance at sign-off is 0.4 ohm a square, so a
+strap of 1.8 um has 0.22 ohm/um, and the current of a slice (38 mA at 24 mW)
+needs many parallel straps within a few microns of where it enters. The
+slice's LEF gives each M6 supply strap as segments cut half-way between the
+top's M7 straps of its net, so the top's drop analysis draws the slice's
+current where the M7 straps land, as the slice's own grid delivers it. The
+metal of the pins is unchanged.
 
 The slice's M5 and M6 pitches are set by the slice's IR run against its share,
 not taken from the kit's default. Over each SRAM the M6 straps leave at least

@@ -99,8 +99,16 @@ place:           place-slice place-top
 # Slice abstract for the top
 # ----------------------------------------------------------------------------
 
-$(BUILD)/pow_slice/abstract/pow_slice.lef: $(BUILD)/pow_slice/abstract/inputs.sha256
+# Each M6 supply pin of a slice LEF is cut at the top's M7 straps, so that
+# the top's drop analysis draws the slice's current where those straps land
+SPLIT_PINS = $(PYTHON) scripts/split_supply_pins.py --top-floorplan $(FLOW_DIR)/pow_top/floorplan.tcl
+SPLIT_DEPS = scripts/split_supply_pins.py scripts/ir_sources.py $(FLOW_DIR)/pow_top/floorplan.tcl
+
+$(BUILD)/pow_slice/abstract/pow_slice_whole.lef: $(BUILD)/pow_slice/abstract/inputs.sha256
 	$(call run_stage,pow_slice,abstract)
+
+$(BUILD)/pow_slice/abstract/pow_slice.lef: $(BUILD)/pow_slice/abstract/pow_slice_whole.lef $(SPLIT_DEPS)
+	$(SPLIT_PINS) $< $@
 
 $(BUILD)/pow_slice/abstract/inputs.sha256: FORCE $(BUILD)/pow_slice/place/pow_slice_placed.odb $(pow_slice_SDC)
 	$(call stamp_recipe,$(FLOW_LIBRARY) $(FLOW_DIR)/pow_slice/setup.tcl $(FLOW_DIR)/pow_slice/abstract.tcl \
@@ -147,8 +155,11 @@ $(SLICE_FINAL).gds: $(SLICE_FINAL).def $(FLOW_DIR)/lib/stream_gds.py
 $(SLICE_VIEWS)_%.lib: $(SLICE_FINAL).odb $(SLICE_FINAL).spef $(FLOW_DIR)/pow_slice/views.tcl $(pow_slice_SDC)
 	$(call run_stage,pow_slice,views,views_$*,VIEW_CORNER=$*)
 
-$(SLICE_VIEWS).lef: $(SLICE_VIEWS)_SS.lib
+$(SLICE_VIEWS)_whole.lef: $(SLICE_VIEWS)_SS.lib
 	@test -s $@
+
+$(SLICE_VIEWS).lef: $(SLICE_VIEWS)_whole.lef $(SPLIT_DEPS)
+	$(SPLIT_PINS) $< $@
 
 .PHONY: finish-slice gds-slice views-slice
 finish-slice: $(SLICE_FINAL).odb

@@ -14,7 +14,7 @@ import sys
 MARKER = "# Feed points, written by scripts/bump_sources.py"
 
 # A bump lands on a pad of about 16 um. Points every 2 um along the M9
-# strap under it stand for the pad's contact, since one point at its centre
+# straps under it stand for the pad's contact, since one point at its centre
 # crowds the whole bump's current into one spot of the thin M9.
 PAD_WIDTH = 16.0
 POINT_STEP = 2.0
@@ -31,37 +31,20 @@ def tcl_number(text, name):
     return float(found.group(1))
 
 
-def stripe_options(text, layer):
-    found = re.search(r"^\s*add_pdn_stripe\s+-grid\s+core\s+-layer\s+%s\s+(.*)$" % layer, text, re.M)
-    if not found:
-        raise SystemExit(f"floorplan: no {layer} strap of the core grid")
-    options = dict(re.findall(r"-(\w+)\s+(\S+)", found.group(1)))
-    return {
-        "width": float(options["width"]),
-        "spacing": float(options["spacing"]),
-        "pitch": float(options["pitch"]),
-        "offset": float(options["offset"]),
-        "first": "VDD" if options.get("starts_with", "GROUND") == "POWER" else "VSS",
-    }
-
-
 def read_floorplan(path):
     text = open(path).read()
-    return tcl_number(text, "margin"), stripe_options(text, "M8"), stripe_options(text, "M9")
+    return tcl_number(text, "bump_pitch"), tcl_number(text, "bump_first")
 
 
-# Strap centres of one net along one axis. The grid builder puts the first
-# net's centre at the core edge plus the offset and the other net one width
-# and spacing further on.
-def strap_centres(margin, straps, net, length):
-    first = margin + straps["offset"]
-    if net != straps["first"]:
-        first += straps["width"] + straps["spacing"]
+# Bump centres of one net along one axis, from the die's lower-left corner:
+# VDD from the first bump on, VSS half a pitch later. A bump at the die's
+# edge counts while its centre is on the die.
+def bump_centres(pitch, first, net, length):
+    centre = first + (pitch / 2 if net == "VSS" else 0.0)
     centres = []
-    centre = first
-    while centre + straps["width"] / 2 <= length - margin:
+    while centre < length:
         centres.append(round(centre, 3))
-        centre += straps["pitch"]
+        centre += pitch
     return centres
 
 
@@ -123,12 +106,11 @@ def on_wire(boxes, x, y):
 # ----------------------------------------------------------------------------
 
 
-# Each rail's bumps stand on the crossings of its own M9 and M8 straps, so
-# they repeat at the straps' 50 um pitch, and the two rails sit one strap
-# offset (25 um) apart in x and in y. Only bumps whose pad lies wholly on
-# the die are kept.
+# Each pad feeds the M9 straps of its net that lie wholly under it, at points
+# every 2 um along them on the die, and must stand over an M8 strap of its
+# net too
 def feed_points(floorplan_path, def_path):
-    margin, horizontal, vertical = read_floorplan(floorplan_path)
+    pitch, first = read_floorplan(floorplan_path)
     (width, height), straps = read_def(def_path)
     half_pad = PAD_WIDTH / 2
     count = int(round(PAD_WIDTH / POINT_STEP))
@@ -136,38 +118,38 @@ def feed_points(floorplan_path, def_path):
     bumps = {}
     points = {}
     for net in ("VDD", "VSS"):
-        columns = strap_centres(margin, vertical, net, width)
-        rows = strap_centres(margin, horizontal, net, height)
-        for x in columns:
-            if not on_wire(straps[(net, "M9")], x, height / 2):
-                raise SystemExit(f"{def_path}: no {net} M9 strap at x = {x:.3f} um")
-        for y in rows:
+        bumps[net] = []
+        found = []
+        for y in bump_centres(pitch, first, net, height):
             if not on_wire(straps[(net, "M8")], width / 2, y):
                 raise SystemExit(f"{def_path}: no {net} M8 strap at y = {y:.3f} um")
-        bumps[net] = [(x, y) for y in rows for x in columns
-                      if half_pad <= x <= width - half_pad and half_pad <= y <= height - half_pad]
-        found = []
-        for x, y in bumps[net]:
-            for offset in offsets:
-                point = (x, round(y + offset, 3))
-                if not on_wire(straps[(net, "M9")], *point):
-                    raise SystemExit(f"{def_path}: point {point} is off the {net} M9 straps")
-                found.append(point)
+            for x in bump_centres(pitch, first, net, width):
+                under = sorted(round((left + right) / 2, 3) for left, bottom, right, top in straps[(net, "M9")]
+                               if x - half_pad <= left and right <= x + half_pad and bottom <= y <= top)
+                if not under:
+                    raise SystemExit(f"{def_path}: no {net} M9 strap under the bump at ({x:.3f}, {y:.3f})")
+                bumps[net].append((x, y))
+                for strap in under:
+                    for step in offsets:
+                        point = (strap, round(y + step, 3))
+                        if not 0.0 < point[1] < height:
+                            continue
+                        if not on_wire(straps[(net, "M9")], *point):
+                            raise SystemExit(f"{def_path}: point {point} is off the {net} M9 straps")
+                        found.append(point)
         points[net] = found
-    return vertical, bumps, points
+    return pitch, bumps, points
 
 
 def block_text(floorplan_path, def_path):
-    vertical, bumps, points = feed_points(floorplan_path, def_path)
-    step = vertical["width"] + vertical["spacing"]
+    pitch, bumps, points = feed_points(floorplan_path, def_path)
     lines = [
         MARKER,
-        "# Bumps on the crossings of each net's M9 and M8 straps, %.0f um apart on"
-        % vertical["pitch"],
-        "# each rail and %.0f um between VDD and VSS in x and y. Each %.0f um pad feeds"
-        % (step, PAD_WIDTH),
-        "# %d points %.0f um apart on the M9 strap under it."
-        % (int(round(PAD_WIDTH / POINT_STEP)), POINT_STEP),
+        "# Bumps %.0f um apart on each rail and %.0f um between VDD and VSS in x and y."
+        % (pitch, pitch / 2),
+        "# Each %.0f um pad feeds points %.0f um apart on the M9 straps of its net"
+        % (PAD_WIDTH, POINT_STEP),
+        "# under it (%d bumps on VDD, %d on VSS)." % (len(bumps["VDD"]), len(bumps["VSS"])),
     ]
     for net in ("VDD", "VSS"):
         lines.append(f"sources.{net} = [")

@@ -18,5 +18,5 @@ estimate_parasitics -placement
 # from the edges and its M6 supply pins from M7.
 set abstract $::env(RESULTS_DIR)/abstract
 file mkdir $abstract
-write_abstract_lef -bloat_occupied_layers $abstract/pow_slice.lef
+write_abstract_lef -bloat_occupied_layers $abstract/pow_slice_whole.lef
 write_timing_model -library_name pow_slice_ss $abstract/pow_slice_ss.lib

@@ -24,5 +24,5 @@ write_timing_model -library_name pow_slice_$corner -corner $corner $views/pow_sl
 # Every layer up to M6 is closed over the slice. The top reaches its pins
 # from the edges and its M6 supply pins from M7.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/pow_slice.lef
+  write_abstract_lef -bloat_occupied_layers $views/pow_slice_whole.lef
 }

@@ -80,19 +80,26 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Bumps stand 50 um apart on each rail, VDD and VSS offset by 25 um. M9 and
-# M8 carry power only, as a mesh under them. M7 pairs every 10.8 um feed the
-# slices' M6 pins at half the 20 um that the slice grid was sized for, and
-# the top's own M5 and M6 straps in the strips and channels, which repeat
-# the slice's pitches.
+# VDD bumps stand at (25 + 50i, 25 + 50j) um from the die's lower-left
+# corner and VSS bumps half a pitch on. M9 and M8 carry power only, as a
+# mesh of 1.8 um straps, because the deck allows none wider than 2 um. M9
+# pairs every 5.6 um put two or three straps of a bump's net under its
+# 16 um pad. M8 pairs every 10 um keep the M7 runs short, and every fifth
+# runs under a row of bumps: the offsets put VSS M8 centres on multiples of
+# 10 um and a VDD M9 centre on each VDD bump column. M7 pairs every 10.8 um
+# feed the slices' M6 pins at half the 20 um that the slice grid was sized
+# for, and the top's own M5 and M6 straps in the strips and channels, which
+# repeat the slice's pitches.
+set bump_pitch 50.0
+set bump_first 25.0
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.288 -pitch 5.40  -offset 2.400
 add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.384 -pitch 8.10  -offset 1.800
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 23.40 -pitch 50.00 -offset 10.00
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 23.40 -pitch 50.00 -offset 10.00
+add_pdn_stripe -grid core -layer M8 -width 1.800 -spacing 3.200 -pitch 10.00 -offset 8.920
+add_pdn_stripe -grid core -layer M9 -width 1.800 -spacing 1.000 -pitch 5.60  -offset 4.320
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
