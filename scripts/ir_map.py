@@ -21,7 +21,7 @@ COLUMNS = ("X location", "Y location", "Voltage")
 MAX_BINS = 200
 MAP_PIXELS = 800
 MARGIN = 20
-TITLE_HEIGHT = 50
+TITLE_HEIGHT = 66
 BAR_WIDTH = 24
 LABEL_WIDTH = 90
 EMPTY = (225, 225, 225)
@@ -154,14 +154,15 @@ def main():
     ppm = os.path.splitext(options.out)[0] + ".ppm"
     width, height, bar_x, map_height = write_ppm(ppm, grid, top_mv)
 
-    title = (f"{options.design} {options.net} static IR drop (estimate): worst {worst_mv:.2f} mV, "
-             f"{share:.2f}% of {options.supply:g} V")
+    title = f"{options.design} {options.net} static IR drop (estimate)"
+    worst = f"worst {worst_mv:.2f} mV, {share:.2f}% of {options.supply:g} V"
     extent = f"{x1 - x0:.0f} x {y1 - y0:.0f} um, {len(points)} nodes"
     label_x = bar_x + BAR_WIDTH + 6
     command = shlex.split(options.convert) + [
         ppm, "-font", options.font, "-fill", "black",
         "-pointsize", "15", "-annotate", f"+{MARGIN}+22", title,
-        "-pointsize", "12", "-annotate", f"+{MARGIN}+40", extent,
+        "-pointsize", "12", "-annotate", f"+{MARGIN}+40", worst,
+        "-annotate", f"+{MARGIN}+56", extent,
         "-annotate", f"+{label_x}+{TITLE_HEIGHT + 10}", f"{top_mv:.2f} mV",
         "-annotate", f"+{label_x}+{TITLE_HEIGHT + map_height // 2 + 4}", f"{top_mv / 2:.2f} mV",
         "-annotate", f"+{label_x}+{TITLE_HEIGHT + map_height}", "0 mV",
