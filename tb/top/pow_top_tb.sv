@@ -1110,6 +1110,7 @@ module pow_top_tb;
   bit     axi_req_taken;
   longint axi_resp_cycle;
   longint core_reset_at;
+  bit     powerup_phase;
   int     sweep_outcome [3][3];   // per reset kind: OKAY, SLVERR, no response
 
   always @(posedge csr_clk) begin
@@ -1349,6 +1350,61 @@ module pow_top_tb;
     done = 1'b1;
   endtask
 
+  // A second read presented at once behind the first, which must wait until
+  // the first response has been taken. That response is held back for a
+  // few cycles to widen the window.
+  task automatic read_behind_read(input logic [11:0] first_addr, input logic [31:0] first_data,
+                                  input logic [11:0] second_addr, input logic [31:0] second_data);
+    logic [11:0] addr [2];
+    logic [31:0] want [2];
+    int          accepted;
+    int          answered;
+    int          held;
+    int          wait_n;
+    addr[0]  = first_addr;
+    addr[1]  = second_addr;
+    want[0]  = first_data;
+    want[1]  = second_data;
+    accepted = 0;
+    answered = 0;
+    held     = 0;
+    wait_n   = 0;
+    @(posedge csr_clk);
+    @(negedge clk);
+    axi_arvalid = 1'b1;
+    axi_araddr  = addr[0];
+    axi_rready  = 1'b0;
+    while (answered < 2 && wait_n < AXI_LIMIT) begin
+      @(posedge csr_clk);
+      wait_n++;
+      if (axi_arvalid && axi_arready === 1'b1) begin
+        if (accepted > answered) fail($sformatf("read of %h accepted before the response to %h was taken", addr[1], addr[0]));
+        accepted++;
+      end
+      if (axi_rvalid === 1'b1 && axi_rready) begin
+        if (answered >= accepted) begin
+          fail("read response before its read was accepted");
+        end else if (axi_rresp !== OKAY || axi_rdata !== want[answered]) begin
+          fail($sformatf("read of %h behind another: response %b data %h, expected %h", addr[answered], axi_rresp,
+                         axi_rdata, want[answered]));
+        end
+        answered++;
+        held = 0;
+      end else if (axi_rvalid === 1'b1) begin
+        held++;
+      end
+      @(negedge clk);
+      if (accepted == 1) axi_araddr = addr[1];
+      if (accepted == 2) axi_arvalid = 1'b0;
+      axi_rready = held >= 4;
+    end
+    if (answered < 2) fail($sformatf("reads of %h and %h back to back: %0d accepted, %0d answered", addr[0], addr[1],
+                                     accepted, answered));
+    @(negedge clk);
+    axi_arvalid = 1'b0;
+    axi_rready  = 1'b0;
+  endtask
+
   task automatic expect_read(input logic [11:0] addr, input logic [31:0] expect_data, input logic [31:0] mask,
                              input logic [1:0] expect_resp, input string what);
     logic [31:0] data;
@@ -1392,6 +1448,17 @@ module pow_top_tb;
     rst_n = 1'b0;
     core_reset_at = cycle;
     repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Releases rst_n while csr_clk is at the given level, which sets how
+  // csr_clk edges fall against the slices' even and odd cycles
+  task automatic core_reset_on_phase(bit phase);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_at = cycle;
+    repeat (RST_CYCLES) @(negedge clk);
+    if (csr_clk != phase) @(negedge clk);
     rst_n = 1'b1;
   endtask
 
@@ -1599,8 +1666,17 @@ module pow_top_tb;
     fill_pools(6, 1, gen_slice);
     set_traffic(GEN_HOT, 700, 70, 0, 100, 0, 0, 0);
     set_service(1, 8, 100, 300);
-    run_until_generated(20000);
-    drain(6000);
+    fork
+      begin
+        run_until_generated(20000);
+        drain(6000);
+        $display("hot_slice: traffic drained in cycle %0d", cycle);
+      end
+      begin
+        holder_scan(CAM_ENTRIES - 1, CAM_ENTRIES - 8, ~(SLICES'(1) << gen_slice));
+        $display("hot_slice: HOLDER of entries %0d to %0d read by cycle %0d", CAM_ENTRIES - 1, CAM_ENTRIES - 8, cycle);
+      end
+    join
     used = 0;
     for (int c = 0; c < CLUSTERS; c++) begin
       for (int i = 0; i < CORES_PER_CLUSTER; i++) used += cores_used[c][i];
@@ -1616,11 +1692,23 @@ module pow_top_tb;
   // egress_backpressure: random egress ready on both links
   // ==========================================================================
   task automatic run_egress_backpressure();
+    // Register reads meet the slices' even and odd cycles the other way
+    // round from the power-up reset
+    core_reset_on_phase(!powerup_phase);
     fill_pools(2, 2, -1);
     set_traffic(GEN_MIXED, 1200, 80, 30, 40, 3, 30, 20);
     set_service(1, 20, 1, 40);
-    run_until_generated(20000);
-    drain(8000);
+    fork
+      begin
+        run_until_generated(20000);
+        drain(8000);
+        $display("egress_backpressure: traffic drained in cycle %0d", cycle);
+      end
+      begin
+        holder_scan(CAM_ENTRIES - 9, CAM_ENTRIES - 16, '0);
+        $display("egress_backpressure: HOLDER of entries %0d to %0d read by cycle %0d", CAM_ENTRIES - 9, CAM_ENTRIES - 16, cycle);
+      end
+    join
     $display("egress_backpressure: %0d descriptors, %0d left on egress", accepted_total, egressed_total);
     check_idle_registers();
   endtask
@@ -1673,20 +1761,24 @@ module pow_top_tb;
     set_service(1, 3, 1, 3);
     check_slice_registers(2, 0);
 
-    // 160 ordered descriptors in each slice hold as many reorder slots
+    // 256 ordered descriptors in each slice hold every reorder slot. Their
+    // service times spread widely, so completed successors wait behind slow
+    // heads and the egress pick wraps around the top of the slot range.
     for (int t = 0; t < SLICES; t++) base[t] = model[t].arrivals;
     clusters_off();
     fill_pools(0, 8, -1);
-    set_traffic(GEN_STORM, 160 * SLICES, 100, 0, 100, 0, 0, 0);
-    run_until_generated(2000);
+    set_traffic(GEN_STORM, 256 * SLICES, 100, 0, 100, 0, 0, 0);
+    run_until_generated(3000);
     wait_cycles(60);
     for (int t = 0; t < SLICES; t++) begin
       expect_read(slice_addr(t, W_ROB), model[t].arrivals - base[t], 32'h1FF, OKAY, $sformatf("slice %0d ROB with the clusters off", t));
       expect_read(slice_addr(t, W_WQ), model[t].arrivals - base[t] - DSP_CREDITS, 32'h1FF, OKAY,
                   $sformatf("slice %0d WQ with the clusters off", t));
     end
+    set_service(1, 3, 1, 40);
     clusters_on();
     drain(3000);
+    set_service(1, 3, 1, 3);
 
     // Fifty-six flows of two descriptors each in every slice fill every
     // CAM, so that each entry also appends to an empty wait or reorder list
@@ -1838,6 +1930,35 @@ module pow_top_tb;
     set_service(1, 10, 1, 20);
   endtask
 
+  // HOLDER fields that hold in every state of an entry
+  function automatic void check_holder_fields(int s, int entry, logic [31:0] data, bit idle);
+    string what = $sformatf("slice %0d HOLDER of entry %0d reads %h", s, entry, data);
+    if (data[6:0] !== 7'(entry)) fail($sformatf("%0s, not its selector", what));
+    if ({data[31:18], data[15:14], data[7]} !== '0) fail($sformatf("%0s, with bits set outside its fields", what));
+    if (data[17] && !data[16]) fail($sformatf("%0s, a core recorded without a holder", what));
+    if (!data[17] && data[13:8] !== '0) fail($sformatf("%0s, a core without bit 17", what));
+    if (data[17] && data[11:8] >= 4'(CORES_PER_CLUSTER)) fail($sformatf("%0s, a core above 11", what));
+    if (idle && data !== 32'(entry)) fail($sformatf("%0s in a slice without arrivals since reset", what));
+  endfunction
+
+  // Selects and reads entries top down in every slice while traffic runs.
+  // Traffic seldom reaches the upper entries, so there the state left by
+  // reset still shows. A scan of one entry in eight slices takes about 380
+  // clk cycles, so each run scans its own band.
+  task automatic holder_scan(int top, int bottom, bit [SLICES-1:0] idle);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    for (int e = top; e >= bottom; e--) begin
+      for (int s = 0; s < SLICES; s++) begin
+        expect_write(slice_addr(s, W_HOLDER), e, 4'hF, OKAY, "HOLDER selector");
+        axi_read(slice_addr(s, W_HOLDER), data, resp, done);
+        if (!done || resp !== OKAY) fail($sformatf("slice %0d HOLDER read: done %b resp %b", s, done, resp));
+        else check_holder_fields(s, e, data, idle[s]);
+      end
+    end
+  endtask
+
   // ==========================================================================
   // csr: registers, windows, decode and error bits
   // ==========================================================================
@@ -1931,6 +2052,10 @@ module pow_top_tb;
     check_slice_registers(2, 0);
     expect_read(slice_addr(2, W_CAM), 0, 32'h007F0000, OKAY, "slice 2 CAM peak after CLEAR");
     check_slice_registers(3, 0);
+
+    // A read waits behind the response of the one before it
+    read_behind_read(slice_addr(1, W_ARRIVALS), model[1].arrivals - clear_base[1][0], A_ID, ID_VALUE);
+    read_behind_read(A_ID, ID_VALUE, A_SEED, cur_seed);
 
     // A read and a write that meet: the read goes first
     fork
@@ -2464,6 +2589,7 @@ module pow_top_tb;
     repeat (RST_CYCLES - 2) @(negedge clk);
     rst_n     = 1'b1;
     csr_rst_n = 1'b1;
+    powerup_phase = csr_clk;
 
     case (test_name)
       "lock_storm":          run_lock_storm();
