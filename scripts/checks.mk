@@ -16,7 +16,7 @@ expect_fail = if $(1) > $(strip $(2)) 2>&1; then cat $(2); echo "$(strip $(3)) p
 .PHONY: checks check-scan check-scan-slice check-scan-top check-scan-case \
         check-xprop check-xprop-slice check-xprop-top check-xprop-gates check-xprop-case \
         check-slvt check-slvt-case check-channels check-channels-case \
-        flat-timing ir-maps check-ir-case
+        flat-timing check-flat-case ir-maps check-ir-case
 
 checks: check-scan check-xprop check-slvt check-channels check-ir-case
 
@@ -161,22 +161,28 @@ FLAT_SLICE_SPEF    ?= $(BUILD)/pow_slice/final/pow_slice.spef
 
 # mode, corner, check
 define flat_run
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECK=$(3) FLAT_OUT=$(CHECKS)/flat \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECK=$(3) FLAT_OUT=$(CHECKS)/flat$(5) \
 	FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$(2))" \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
-	FLAT_SDC=constraints/pow_top.sdc \
-	$(PNR) $(PNR_FLAGS) $(FLAT_SCRIPT) 2>&1 | tee $(CHECKS)/flat_$(1)_$(2).log | grep -E '^(flat timing|\[ERROR|Error)'
+	FLAT_SDC=$(4) \
+	$(PNR) $(PNR_FLAGS) $(FLAT_SCRIPT) 2>&1 | tee $(CHECKS)/flat$(5)_$(1)_$(2).log | grep -E '^(flat timing|\[ERROR|Error)'
 endef
 
 # Setup at the slow corner, hold at the fast one, functional and shift
-flat-timing:
+flat-timing: check-flat-case
 	@mkdir -p $(CHECKS)/flat
 	@status=0; \
-	$(call flat_run,func,ss,setup) || status=1; \
-	$(call flat_run,func,ff,hold) || status=1; \
-	$(call flat_run,shift,ff,hold) || status=1; \
+	$(call flat_run,func,ss,setup,constraints/pow_top.sdc) || status=1; \
+	$(call flat_run,func,ff,hold,constraints/pow_top.sdc) || status=1; \
+	$(call flat_run,shift,ff,hold,constraints/pow_top.sdc) || status=1; \
 	exit $$status
+
+# The same layout against a setup margin that it cannot meet must fail
+check-flat-case:
+	@mkdir -p $(CHECKS)/flat_bad
+	@$(call expect_fail,$(call flat_run,func,ss,setup,tests/cases/flat_bad/pow_top.sdc,_bad), \
+	  $(CHECKS)/flat_bad.log,flat_bad,"register-to-register setup worst -")
 
 # ----------------------------------------------------------------------------
 # IR drop maps

@@ -66,7 +66,11 @@ puts "parasitics: top and [llength $slices] slices ([join $slices { }])"
 # Constraints
 # ----------------------------------------------------------------------------
 
+# The port budgets count from the mean clock arrival, as in the flow once
+# the tree is built. Flat, that mean takes in the slices' registers too, so
+# the ports are reported here but judged by sign-off at the top alone.
 set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
@@ -74,19 +78,32 @@ set_propagated_clock [all_clocks]
 # Reports
 # ----------------------------------------------------------------------------
 
+set registers_from [all_registers -clock_pins]
+set registers_to   [all_registers -data_pins]
 if {$check eq "setup"} {
-  report_checks -path_delay max -group_path_count 20 -format end > $out/ends_$tag.txt
-  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $out/paths_$tag.txt
-  set worst [worst_slack -max]
-  set total [total_negative_slack -max]
-  puts [format "flat timing %s: setup WNS %.1f ps, TNS %.1f ps" $tag $worst $total]
+  set delay max
+  set name setup
 } else {
-  report_checks -path_delay min -group_path_count 20 -format end > $out/ends_$tag.txt
-  report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 > $out/paths_$tag.txt
-  set worst [worst_slack -min]
-  set total [total_negative_slack -min]
-  puts [format "flat timing %s: worst hold %.1f ps, total %.1f ps" $tag $worst $total]
+  set delay min
+  set name hold
 }
+report_checks -path_delay $delay -from $registers_from -to $registers_to -group_path_count 20 \
+  -format end > $out/ends_$tag.txt
+report_checks -path_delay $delay -from $registers_from -to $registers_to -group_path_count 5 \
+  -fields {fanout cap slew} -digits 1 > $out/paths_$tag.txt
+report_checks -path_delay $delay -group_path_count 20 -format end > $out/ports_$tag.txt
+
+set paths [find_timing_paths -path_delay $delay -from $registers_from -to $registers_to \
+  -group_path_count 1 -sort_by_slack]
+if {![llength $paths]} {
+  puts "flat timing $tag: FAIL, no register-to-register path found"
+  exit 1
+}
+set worst [get_property [lindex $paths 0] slack]
+set ends  [get_full_name [get_property [lindex $paths 0] endpoint]]
+puts [format "flat timing %s: register-to-register %s worst %.1f ps at %s" $tag $name $worst $ends]
+puts [format "flat timing %s: over all paths with ports, %s worst %.1f ps (judged by sign-off)" \
+  $tag $name [worst_slack -$delay]]
 
 if {$worst < 0.0} {
   puts "flat timing $tag: FAIL, paths in $out/paths_$tag.txt"
