@@ -65,8 +65,13 @@ foreach chain $chains {
 place_edge_pins [top_pin_edges] clk left [expr {[microns [[[ord::get_db_block] getDieArea] dy]] / 2}]
 
 # ----------------------------------------------------------------------------
-# Port registers at their pins
+# Port buffers and registers at their pins
 # ----------------------------------------------------------------------------
+
+# Every signal port gets a buffer of its own, so that no pin meets logic
+# directly. Ports under case analysis and clocks are left out, and scan_en
+# gets its tree from repair.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # Cells from a pin to its register, through the buffers and inverters that
 # the timing-driven pass put between them; empty where the pin meets logic
