@@ -22,6 +22,7 @@ mutants_1              pow_slice  8233d90     function           --        --   
 top_place_2            pow_top    dc738ff     placement          -19.8     -138      -9.6      --        --     --
 top_route_1            pow_top    eff5f72     sign-off           0 (+7.3)  0         +7.7      none      0      209,999
 top_ir_1               pow_top    eff5f72     power, ir          --        --        --        --        --     --
+top_timing_1           pow_top    7acf55a     sign-off timing    0 (+33)   0         +10.0     none      0      209,388
 top_ir_2               pow_top    436c74d     grid, power, ir    0 (+10)   0         +6.3      none      0      210,010
 mutants_2              pow_top    233956f     function           --        --        --        --        --     --
 slice_route_1          pow_slice  1c1a4b7     sign-off           0 (+50)   0         +11.5     none      0      12,964
