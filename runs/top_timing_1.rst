@@ -113,8 +113,9 @@ chains run through the slices.
 The configuration was then changed to hold ``u_slice*/scan_in*`` at 0
 under [[inserted]] hold, as the RTL ties them, in place of listing them as
 ports (commit 0678f9b). With no difference left at the slices, the check
-rests the 16 registers on its random runs, and on the rebuilt top it passed
-(6 of 6 items, 110 s, before its pending row was removed).
+rests the 16 registers on its random runs. On the rebuilt top 6 of its 7
+items passed in 110 s, and the seventh failed only because the pending row
+was still listed, which was then removed.
 
 Hold buffers
 ------------
