@@ -20,42 +20,52 @@ tools and their versions are in `tools/README.rst`.
 RTL freeze is declared (specification, section 4): slice die 217.08 x
 109.62 um (23,796.3 um2), top die 304.668 x 984.69 um (300,003.5 um2).
 `pow_slice` is signed off (SIGNOFF PASS, run slice_signoff_1, commit
-e51a78b). `pow_top` is routed to GDS (run top_route_1, commit eff5f72), and
-its first whole sign-off run is not complete, so the block as a whole is not
-signed off. The open items stand in `signoff/pending` and in the table below.
+e51a78b). `pow_top` is routed to GDS and its first complete whole sign-off (run top_signoff_1, commit a56304f) ended in SIGNOFF FAIL on two misses, DRC rule M4.W.3 and port skew, so the block as a whole is not signed off. The open items stand in `signoff/pending` and in the
+table below.
 
 | Item | State |
 |---|---|
 | Specification, interface, integration notes, review table | written |
 | Murphi models of the protocol and the slice pipeline (`make model`) | pass, 2 minutes |
-| Slice bench (8 runs), top bench (7 runs) | pass on RTL and in gate simulation of the slice |
-| Coverage of lines and branches | 100% slice, pass top (CI) |
-| Mutants | slice pass (28 of 30, 17 of 20); top 24 of 30, open (run mutants_1) |
+| Slice bench (8 runs), top bench (7 runs) | pass on RTL and in gate simulation |
+| Coverage of lines and branches | 100% slice, 99.3% top (CI) |
+| Mutants | slice 28 of 30, 17 of 20 (mutants_1); top 27 of 30, 18 of 20 (mutants_2) |
 | Slice layout and sign-off | SIGNOFF PASS (slice_signoff_1) |
-| Top layout | routed, no router violation, GDS written (top_route_1) |
-| Top sign-off | first whole run stopped without a verdict; structure, equivalence at the slices' scan inputs, setup by 3.7 ps, scan_en slew and IR drop (4.31% on VDD against 1.6%) seen failing |
+| Top layout | routed, no router violation, GDS written (top_signoff_1) |
+| Top sign-off | SIGNOFF FAIL, 27 checks passed; open: DRC M4.W.3 (3,773 markers on sampled windows) and port skew at SS (71.7 ps on 7 of 1,580 port registers against 55.6 ps) (top_signoff_1) |
+| Power grid and IR | top rebuilt as a dense M8/M9 mesh (top_ir_2): 0.57% VDD, 0.65% VSS against 1.6% (top_signoff_1) |
 | Scan shift through every chain, reset-X simulation, SLVT share, channels | pass (`make checks`) |
-| Flat timing across the hierarchy | script written, not yet run on the routed top |
-| IR maps | slice VDD and VSS, top VDD drawn (runs/img) |
+| Flat timing across the hierarchy | pass: setup +18.4 ps at SS, hold +10.0 ps at FF (top_signoff_1) |
+| IR maps | slice and top, VDD and VSS (runs/img) |
+
+Open beyond the two sign-off misses: `make signoff` has not been run from a
+clean checkout at this commit; the top's clock-tree stage still inserts
+about 21,800 hold buffers on the scan path; the two finish scripts are near
+copies; the mutant survivors listed in runs/mutants_2.rst stay. A clean
+clone with an empty HOME passed `make ci` (11 passed, 10.4 minutes) at
+commit a56304f.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slice | 900 MHz at SS, hold at FF | setup +60.1 ps, hold +11.1 ps | slice_signoff_1 |
-| Core clock, top | 900 MHz at SS, hold at FF | flow: setup +7.3 ps, hold +7.7 ps; sign-off pending | top_route_1 |
+| Core clock, top | 900 MHz at SS, hold at FF | setup +6.9 ps, hold +2.2 ps (sign-off) | top_signoff_1 |
 | Free-lock latency | at most 6 cycles | 6 | slice bench, workload |
 | Slice saturated rate | at least 0.5 a cycle | 0.500 | slice bench, saturation |
 | Lock-storm rate | at least 2.0 a cycle | 2.000 | top bench, lock_storm |
 | Static IR drop, slice share | 0.8% at the workload's power | 0.33% VDD, 0.32% VSS (estimate) | slice_signoff_1 |
-| Static IR drop, top share | 1.6% at the workload's power | VDD 4.31% (27.1 mV, estimate), missed; VSS not finished | top_ir_1 |
+| Static IR drop, top share | 1.6% at the workload's power | 0.57% VDD, 0.65% VSS (3.58 and 4.08 mV, estimate) | top_signoff_1 |
 | Slice utilization | 54% | 55.5% at sign-off (cells, taps, macros) | slice_signoff_1 |
 | Slice outline | about 2:1, at least 92 um tall | 214.92 x 107.46 um core | slice_signoff_1 |
 | Channels | at most 12 um | 11.34 um | check-channels |
 | Slice cells | 48,000 planned, 72,000 bar | 39,461 | slice_signoff_1 |
 | Top own cells | 32,000 planned, 48,000 bar | 45,466 | top_place_2 |
 | SLVT share | at most 28% | slice 4.6%, top 6.5% placed | check-slvt |
-| Power, slice at SS | (for IR) | 24.2 mW | slice_signoff_1 |
+| Power at SS | (for IR) | slice 24.2 mW, top with slices 229.8 mW | slice_signoff_1, top_signoff_1 |
+
+The figures come from commit a56304f for the top (top_signoff_1) and e51a78b for the
+slice, as each run record states.
 
 ## Use
 
