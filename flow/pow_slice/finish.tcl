@@ -8,6 +8,69 @@ foreach library {stage floorplan checks reports} {
 }
 source $flow_dir/pow_slice/setup.tcl
 
+# The kit's SRAMs carry their supply pins on M4 at 96 nm, an even multiple of
+# M4's minimum width, which rule M4.W.3 forbids. The macro grid's M4-to-M5
+# vias draw their M4 pad to the pin's size, and the SRAMs are black boxes in
+# the GDS, so each such pad stands alone there. Each pad is grown downwards
+# by one 24 nm grid step to 120 nm, an odd multiple, as a strap shape of its
+# own net.
+proc grow_macro_via_pads {} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set m4    [$tech findLayer M4]
+  set dbu   [$block getDbUnitsPerMicron]
+  set pad_height [expr {round(0.096 * $dbu)}]
+  set step       [expr {round(0.024 * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set grown 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      set pads {}
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] ne "M4"} {
+            continue
+          }
+          set x1 [expr {$x + [$box xMin]}]
+          set y1 [expr {$y + [$box yMin]}]
+          set x2 [expr {$x + [$box xMax]}]
+          set y2 [expr {$y + [$box yMax]}]
+          if {$y2 - $y1 != $pad_height} {
+            continue
+          }
+          foreach macro $macros {
+            if {$x1 >= [$macro xMin] && $x2 <= [$macro xMax] && $y1 >= [$macro yMin] && $y2 <= [$macro yMax]} {
+              lappend pads [list $x1 [expr {$y1 - $step}] $x2 $y2]
+              break
+            }
+          }
+        }
+      }
+      foreach pad $pads {
+        odb::dbSBox_create $swire $m4 {*}$pad "STRIPE"
+        incr grown
+      }
+    }
+  }
+  puts "macro via pads grown to 120 nm: $grown"
+  return $grown
+}
+
+
 open_stage [stage_file route routed.odb] 1
 set final $::env(RESULTS_DIR)/final
 set reports $final/reports
@@ -26,6 +89,14 @@ foreach flavour {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement
+
+# ----------------------------------------------------------------------------
+# SRAM supply via pads
+# ----------------------------------------------------------------------------
+
+if {[grow_macro_via_pads] == 0} {
+  error "no SRAM supply via pad found"
+}
 
 # ----------------------------------------------------------------------------
 # Checks and results
