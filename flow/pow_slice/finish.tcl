@@ -11,9 +11,10 @@ source $flow_dir/pow_slice/setup.tcl
 # The kit's SRAMs carry their supply pins on M4 at 96 nm, an even multiple of
 # M4's minimum width, which rule M4.W.3 forbids. The macro grid's M4-to-M5
 # vias draw their M4 pad to the pin's size, and the SRAMs are black boxes in
-# the GDS, so each such pad stands alone there. Each pad is grown downwards
-# by one 24 nm grid step to 120 nm, an odd multiple, as a strap shape of its
-# own net.
+# the GDS, so each such pad stands alone there. Each pad is grown by one
+# 24 nm grid step to 120 nm, an odd multiple, as a strap shape of its own
+# net: downwards, or upwards at the macro's lower edge, so that it stays
+# inside the macro, clear of the wires along its edge.
 proc grow_macro_via_pads {} {
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
@@ -54,7 +55,14 @@ proc grow_macro_via_pads {} {
           }
           foreach macro $macros {
             if {$x1 >= [$macro xMin] && $x2 <= [$macro xMax] && $y1 >= [$macro yMin] && $y2 <= [$macro yMax]} {
-              lappend pads [list $x1 [expr {$y1 - $step}] $x2 $y2]
+              # Down, or up where the macro's edge is one step away
+              if {$y1 - $step >= [$macro yMin]} {
+                lappend pads [list $x1 [expr {$y1 - $step}] $x2 $y2]
+              } elseif {$y2 + $step <= [$macro yMax]} {
+                lappend pads [list $x1 $y1 $x2 [expr {$y2 + $step}]]
+              } else {
+                error "supply via pad at [microns $x1] [microns $y1] um has no room in its macro"
+              }
               break
             }
           }
