@@ -508,6 +508,12 @@ top's M7 straps of its net, so the top's drop analysis draws the slice's
 current where the M7 straps land, as the slice's own grid delivers it. The
 metal of the pins is unchanged.
 
+The kit's SRAMs carry their M4 supply stripes 96 nm wide, an even multiple of
+M4's minimum width, which rule M4.W.3 forbids; the SRAMs are black boxes in the
+GDS. The via from each M5 strap over an SRAM lands on a pad of the stripe's own
+size, so the slice's finish stage grows every such pad by one 24 nm step to
+120 nm, inside the macro, so that the slice's own metal keeps the rule.
+
 The slice's M5 and M6 pitches are set by the slice's IR run against its share,
 not taken from the kit's default. Over each SRAM the M6 straps leave at least
 85% of the M6 tracks to the west-to-east signals, about 1,100 of the 1,312

@@ -8,6 +8,125 @@ foreach library {stage floorplan checks reports} {
 }
 source $flow_dir/pow_top/setup.tcl
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path, the scan chains' ends
+# included, within 5% of the period of their mean clock arrival at each
+# corner. The tree balances its gated branches only coarsely: on extracted
+# wires a chain head behind an entry's clock gate came 72 ps after the mean
+# at SS, while the tree stage's placed wires had every port register within
+# 30 ps of it. The clocks' own ports carry no data, and scan_en is held in
+# every mode.
+set ::flow::port_skew_ignored {clk csr_clk scan_en}
+
+proc port_registers {clock_name} {
+  set starts {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact $::flow::port_skew_ignored [get_name $port]] < 0} {
+      lappend starts $port
+    }
+  }
+  set registers {}
+  foreach pin [concat [get_fanout -from $starts -endpoints_only] \
+                      [get_fanin -to [all_outputs] -startpoints_only]] {
+    if {[catch {get_property $pin instance} inst]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_name $inst]/CLK]
+    if {$clock_pin eq "" || ![get_property $clock_pin is_register_clock]} {
+      continue
+    }
+    if {[lsearch -exact [get_name [get_property $clock_pin clocks]] $clock_name] < 0} {
+      continue
+    }
+    dict set registers [get_full_name $clock_pin] $clock_pin
+  }
+  if {[dict size $registers] == 0} {
+    error "no port register found on $clock_name"
+  }
+  return [dict values $registers]
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Offsets from the mean, in ps at SS, as a report
+proc report_port_registers {clock_name margin report} {
+  set names [lmap pin [port_registers $clock_name] {get_full_name $pin}]
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [pin_arrival $name]}]
+  }
+  set mean [expr {$sum / [llength $names]}]
+  set rows {}
+  foreach name $names {
+    lappend rows [list [expr {[pin_arrival $name] - $mean}] $name]
+  }
+  set rows [lsort -real -index 0 $rows]
+  set out [open $report w]
+  puts $out [format "%s: %d port registers, mean clock arrival %.1f ps at SS, from %+.1f to %+.1f ps" \
+    $clock_name [llength $names] $mean [lindex $rows 0 0] [lindex $rows end 0]]
+  set beyond 0
+  foreach row $rows {
+    if {abs([lindex $row 0]) > $margin} {
+      incr beyond
+      puts $out [format "%+7.1f %s" {*}$row]
+    }
+  }
+  puts $out "$beyond beyond $margin ps"
+  close $out
+  puts [exec head -n 1 $report]
+  return [list $mean $rows]
+}
+
+# Each register more than the margin late moves to the net ahead of its
+# leaf buffer, one level up its own tree and never past a clock gate, where
+# that input is nearer the mean. The moved clock nets are then routed and
+# extracted again.
+proc balance_port_registers {clock_name margin report rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+  lassign [report_port_registers $clock_name $margin $report.before] mean rows
+  set block [ord::get_db_block]
+  set moves {}
+  foreach row $rows {
+    lassign $row offset name
+    if {$offset <= $margin} {
+      continue
+    }
+    set iterm [$block findITerm $name]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    set parent [$input getNet]
+    if {$parent eq "NULL"} {
+      continue
+    }
+    set ahead [expr {[pin_arrival [[$driver getInst] getName]/A] - $mean}]
+    if {abs($ahead) < abs($offset)} {
+      lappend moves [list $iterm $parent $name $offset $ahead]
+    }
+  }
+  if {[llength $moves] == 0} {
+    file copy -force $report.before $report
+    return
+  }
+  follow_edits
+  foreach move $moves {
+    lassign $move iterm parent name offset ahead
+    $iterm disconnect
+    $iterm connect $parent
+    puts [format "clock: %s from %+.1f ps onto %s (%+.1f ps at its buffer's input)" \
+      $name $offset [$parent getName] $ahead]
+  }
+  follow_edits -detailed -extract_args [list -ext_model_file $rules]
+  report_port_registers $clock_name $margin $report
+}
+
 open_view_stage [stage_file cts cts.odb] 1
 set reports $::env(RESULTS_DIR)/route/reports
 file mkdir $reports
@@ -63,6 +182,7 @@ global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit 600
+balance_port_registers clk 30.0 $reports/port_registers_clk.rpt $flow::platform/rcx_patterns.rules
 
 # The routed wires move the csr_clk tree's delay chain against clk's tree,
 # which the register bus crossings feel first. Where the tool can repair on
@@ -90,3 +210,4 @@ set_clock_uncertainty -setup 33.0 [get_clocks {clk csr_clk}]
 report_stage $reports
 report_clock_skew > $reports/clock_skew.rpt
 report_slice_clocks $reports/slice_clocks.rpt
+report_port_registers clk 30.0 $reports/port_registers_clk_routed.rpt
