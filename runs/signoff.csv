@@ -8,8 +8,8 @@ pow_slice,excepted_endpoints,0
 pow_slice,exceptions,1
 pow_slice,hold_slack_ns,0.011107
 pow_slice,period_ns,1.111
-pow_slice,power_mw,24.2382
-pow_slice,setup_slack_ns,0.060076
+pow_slice,power_mw,24.2383
+pow_slice,setup_slack_ns,0.064304
 pow_slice,synth_cells,39461
 pow_slice,timed_endpoints,56294
 pow_slice,wire_length_um,452595
