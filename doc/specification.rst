@@ -593,6 +593,18 @@ all, mode shift   clk, csr_clk  4.0 ns (40%)  4.0 ns (40%)
 Each port is driven by a BUFx4_ASAP7_75t_R and loaded with 5 fF in both
 modes.
 
+The port registers, the scan chains' first and last registers included, reach
+their clock within 5% of the period (55.6 ps) of their mean arrival at every
+corner. The clock tree balances its gated branches only coarsely, and on
+extracted wires a chain head behind an ingress entry's clock gate came 72 ps
+after the mean at SS. The top's routing stage therefore extracts the routed
+design, reports every port register's offset from the mean at SS
+(``build/pow_top/route/reports/port_registers_clk*.rpt``), and moves each
+register more than 30 ps late onto the net ahead of its leaf buffer, where that
+is nearer the mean, and puts the port registers of a leaf net that are more
+than 30 ps early behind one delay buffer; the changed clock nets are then
+routed again.
+
 6.3 Slice port budgets
 ----------------------
 

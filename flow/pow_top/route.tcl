@@ -84,8 +84,8 @@ proc report_port_registers {clock_name margin report} {
 
 # Each register more than the margin late moves to the net ahead of its
 # leaf buffer, one level up its own tree and never past a clock gate, where
-# that input is nearer the mean. The moved clock nets are then routed and
-# extracted again.
+# that input is nearer the mean; those more than the margin early get a
+# delay buffer. The changed clock nets are then routed and extracted again.
 proc balance_port_registers {clock_name margin report rules} {
   extract_parasitics -for_timing -ext_model_file $rules
   lassign [report_port_registers $clock_name $margin $report.before] mean rows
@@ -111,11 +111,26 @@ proc balance_port_registers {clock_name margin report rules} {
       lappend moves [list $iterm $parent $name $offset $ahead]
     }
   }
-  if {[llength $moves] == 0} {
+  # Early port registers of one leaf net go behind one delay buffer. Sign-off
+  # read the earliest 59.8 ps ahead of the mean at SS when the flow's own
+  # extraction read 51.3 ps.
+  set early [dict create]
+  foreach row $rows {
+    lassign $row offset name
+    if {$offset < -$margin} {
+      dict lappend early [[[$block findITerm $name] getNet] getName] $name
+    }
+  }
+  if {[llength $moves] == 0 && [dict size $early] == 0} {
     file copy -force $report.before $report
     return
   }
   follow_edits
+  dict for {net names} $early {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $names] \
+      -buffer_name clk_port_delay -net_name clk_port_delay
+    puts [format "clock: %d early port registers on %s behind a delay buffer" [llength $names] $net]
+  }
   foreach move $moves {
     lassign $move iterm parent name offset ahead
     $iterm disconnect

@@ -19,9 +19,13 @@ tools and their versions are in `tools/README.rst`.
 
 RTL freeze is declared (specification, section 4): slice die 217.08 x
 109.62 um (23,796.3 um2), top die 304.668 x 984.69 um (300,003.5 um2).
-`pow_slice` is signed off (SIGNOFF PASS, run slice_signoff_1, commit
-e51a78b). `pow_top` is routed to GDS and its first complete whole sign-off (run top_signoff_1, commit a56304f) ended in SIGNOFF FAIL on two misses, DRC rule M4.W.3 and port skew, so the block as a whole is not signed off. The open items stand in `signoff/pending` and in the
-table below.
+`pow_slice` is signed off (SIGNOFF PASS, run slice_signoff_2, commit
+357dc02, with its SRAM via pads grown to 120 nm). `pow_top` is routed to GDS
+and its second whole sign-off (run top_signoff_2, commit beb64a0) ended in
+SIGNOFF FAIL on one miss, port skew at SS on the early side (59.8 ps against
+55.6 ps on 26 of 1,580 port registers), so the block as a whole is not signed
+off. The DRC miss of top_signoff_1 (M4.W.3) is mended. The open item stands in
+`signoff/pending` and in the table below.
 
 | Item | State |
 |---|---|
@@ -29,43 +33,52 @@ table below.
 | Murphi models of the protocol and the slice pipeline (`make model`) | pass, 2 minutes |
 | Slice bench (8 runs), top bench (7 runs) | pass on RTL and in gate simulation |
 | Coverage of lines and branches | 100% slice, 99.3% top (CI) |
-| Mutants | slice 28 of 30, 17 of 20 (mutants_1); top 27 of 30, 18 of 20 (mutants_2) |
-| Slice layout and sign-off | SIGNOFF PASS (slice_signoff_1) |
-| Top layout | routed, no router violation, GDS written (top_signoff_1) |
-| Top sign-off | SIGNOFF FAIL, 27 checks passed; open: DRC M4.W.3 (3,773 markers on sampled windows) and port skew at SS (71.7 ps on 7 of 1,580 port registers against 55.6 ps) (top_signoff_1) |
-| Power grid and IR | top rebuilt as a dense M8/M9 mesh (top_ir_2): 0.57% VDD, 0.65% VSS against 1.6% (top_signoff_1) |
+| Mutants | slice 28 of 30, 17 of 20 (mutants_1); top 27 of 30, 18 of 20 (mutants_2, top_signoff_2) |
+| Slice layout and sign-off | SIGNOFF PASS (slice_signoff_2) |
+| Top layout | routed, no router violation, GDS written, DRC clean on the sampled windows (top_signoff_2) |
+| Top sign-off | SIGNOFF FAIL, 28 checks passed; open: port skew at SS, early side (59.8 ps on 26 of 1,580 port registers against 55.6 ps) (top_signoff_2) |
+| Power grid and IR | top rebuilt as a dense M8/M9 mesh (top_ir_2): 0.57% VDD, 0.65% VSS against 1.6% (top_signoff_2) |
 | Scan shift through every chain, reset-X simulation, SLVT share, channels | pass (`make checks`) |
-| Flat timing across the hierarchy | pass: setup +18.4 ps at SS, hold +10.0 ps at FF (top_signoff_1) |
+| Flat timing across the hierarchy | pass: setup +12.6 ps at SS, hold +10.1 ps at FF (top_signoff_2) |
 | IR maps | slice and top, VDD and VSS (runs/img) |
 
-Open beyond the two sign-off misses: `make signoff` has not been run from a
-clean checkout at this commit; the top's clock-tree stage still inserts
-about 21,800 hold buffers on the scan path; the two finish scripts are near
-copies; the mutant survivors listed in runs/mutants_2.rst stay. A clean
-clone with an empty HOME passed `make ci` (11 passed, 10.4 minutes) at
-commit a56304f.
+The flow at this commit is one step past the signed-off layout: the top's
+routing stage now also puts early port registers behind a delay buffer for
+each leaf net. A routing stage of it, run outside the build folder, read the
+port registers from -25.9 to +18.7 ps of their mean at SS (flow extraction,
+run record top_signoff_2); the top has not been rebuilt and signed off with
+it.
+
+Open beyond the sign-off miss: `make signoff` has not been run from a clean
+checkout; the top's routing stage sets the setup uncertainty as literals
+(43 ps for repair, 33 ps after) that repeat the constraints' figure; the
+top's clock-tree stage still inserts about 21,800 hold buffers on the scan
+path; the two finish scripts are near copies; the mutant survivors listed in
+runs/mutants_2.rst stay. A clean clone with an empty HOME passed `make ci`
+(11 passed, 13.0 minutes) at commit faebef4.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slice | 900 MHz at SS, hold at FF | setup +60.1 ps, hold +11.1 ps | slice_signoff_1 |
-| Core clock, top | 900 MHz at SS, hold at FF | setup +6.9 ps, hold +2.2 ps (sign-off) | top_signoff_1 |
+| Core clock, slice | 900 MHz at SS, hold at FF | setup +64.3 ps, hold +11.1 ps | slice_signoff_2 |
+| Core clock, top | 900 MHz at SS, hold at FF | setup +25.2 ps, hold +2.4 ps (sign-off) | top_signoff_2 |
 | Free-lock latency | at most 6 cycles | 6 | slice bench, workload |
 | Slice saturated rate | at least 0.5 a cycle | 0.500 | slice bench, saturation |
 | Lock-storm rate | at least 2.0 a cycle | 2.000 | top bench, lock_storm |
-| Static IR drop, slice share | 0.8% at the workload's power | 0.33% VDD, 0.32% VSS (estimate) | slice_signoff_1 |
-| Static IR drop, top share | 1.6% at the workload's power | 0.57% VDD, 0.65% VSS (3.58 and 4.08 mV, estimate) | top_signoff_1 |
+| Static IR drop, slice share | 0.8% at the workload's power | 0.33% VDD, 0.32% VSS (estimate) | slice_signoff_2 |
+| Static IR drop, top share | 1.6% at the workload's power | 0.57% VDD, 0.65% VSS (3.59 and 4.09 mV, estimate) | top_signoff_2 |
 | Slice utilization | 54% | 55.5% at sign-off (cells, taps, macros) | slice_signoff_1 |
 | Slice outline | about 2:1, at least 92 um tall | 214.92 x 107.46 um core | slice_signoff_1 |
 | Channels | at most 12 um | 11.34 um | check-channels |
 | Slice cells | 48,000 planned, 72,000 bar | 39,461 | slice_signoff_1 |
 | Top own cells | 32,000 planned, 48,000 bar | 45,466 | top_place_2 |
 | SLVT share | at most 28% | slice 4.6%, top 6.5% placed | check-slvt |
-| Power at SS | (for IR) | slice 24.2 mW, top with slices 229.8 mW | slice_signoff_1, top_signoff_1 |
+| Power at SS | (for IR) | slice 24.2 mW, top with slices 229.8 mW | slice_signoff_2, top_signoff_2 |
 
-The figures come from commit a56304f for the top (top_signoff_1) and e51a78b for the
-slice, as each run record states.
+The figures come from commit beb64a0 for the top (top_signoff_2) and 357dc02
+for the slice (slice_signoff_2), as each run record states; rows that name an
+older run come from that run's commit.
 
 ## Use
 
