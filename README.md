@@ -44,10 +44,10 @@ off. The DRC miss of top_signoff_1 (M4.W.3) is mended. The open item stands in
 
 The flow at this commit is one step past the signed-off layout: the top's
 routing stage now also puts early port registers behind a delay buffer for
-each leaf net. A routing stage of it, run outside the build folder, read the
-port registers from -25.9 to +18.7 ps of their mean at SS (flow extraction,
-run record top_signoff_2); the top has not been rebuilt and signed off with
-it.
+each leaf net. `make gds-top` at this commit rebuilt the top to GDS with it:
+the port registers from -25.9 to +18.7 ps of their mean at SS, setup
++15.3 ps and hold +10.2 ps in the finish stage (flow extraction; see the run
+record top_signoff_2). That layout has not been signed off.
 
 Open beyond the sign-off miss: `make signoff` has not been run from a clean
 checkout; the top's routing stage sets the setup uncertainty as literals
