@@ -13,7 +13,7 @@ import klayout.lay as lay
 
 def main():
     if len(sys.argv) < 8:
-        sys.exit(__doc__ or "usage: gds_zoom.py GDS PNG X1 Y1 X2 Y2 LAYER/DT[:COLOR] ...")
+        sys.exit("usage: gds_zoom.py GDS PNG X1 Y1 X2 Y2 LAYER/DT[:COLOR] ...")
     gds, png = sys.argv[1], sys.argv[2]
     x1, y1, x2, y2 = (float(v) for v in sys.argv[3:7])
     view = lay.LayoutView()
