@@ -55,7 +55,7 @@ checkout; the top's routing stage sets the setup uncertainty as literals
 top's clock-tree stage still inserts about 21,800 hold buffers on the scan
 path; the two finish scripts are near copies; the mutant survivors listed in
 runs/mutants_2.rst stay. A clean clone with an empty HOME passed `make ci`
-(11 passed, 13.0 minutes) at commit faebef4.
+(11 passed, 12.4 minutes) at commit 0795ae2.
 
 ## Targets and results
 
