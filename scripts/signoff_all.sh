@@ -24,18 +24,36 @@ step() {
   fi
 }
 
+# Cores for each sign-off run; SIGNOFF_RECORD=1 writes the figures to
+# runs/signoff.csv as well
+jobs=${SIGNOFF_JOBS:-8}
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+
 # Only SIGNOFF PASS signs a level off; OPEN and FAIL both count as a miss here
 signed_off() {
-  signoff run "$@"
+  signoff run "${record[@]}" "$@"
   local out=${*: -1}
   grep -Eq '"verdict": *"PASS"' "$out/report.json"
 }
 
-# Slice, then the top built on the slice's views
+# Slice, then the top built on the slice's views. The slice's sign-off only
+# reads the slice's results, so it runs beside the top's layout on 6 cores;
+# the top's sign-off runs alone.
 step slice_layout make gds-slice views-slice check-ir-sources pow_slice-final-image
-step slice_signoff signed_off signoff/pow_slice.toml --out build/signoff/pow_slice
+step slice_signoff signed_off signoff/pow_slice.toml -j 6 --out build/signoff/pow_slice \
+  >"$log_dir/slice_signoff.step" 2>&1 &
+slice_pid=$!
 step top_layout make gds-top check-bump-sources pow_top-final-image
-step top_signoff signed_off signoff/pow_top.toml --out build/signoff/pow_top
+wait "$slice_pid"
+slice_status=$?
+cat "$log_dir/slice_signoff.step"
+if [ "$slice_status" -eq 0 ] && grep -q '^== slice_signoff: passed' "$log_dir/slice_signoff.step"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+step top_signoff signed_off signoff/pow_top.toml -j "$jobs" --out build/signoff/pow_top
 
 # The project's own checks
 step floorplan make check-floorplan
