@@ -159,8 +159,15 @@ read_top_constraints
 
 # Sign-off times each corner alone, from the register nearest that corner's
 # mean, and read the port paths up to 21 ps later than the routed repair did.
-# Repair here keeps 10 ps of setup beyond the constraints' 33 ps.
-set_clock_uncertainty -setup 43.0 [get_clocks {clk csr_clk}]
+# Repair here keeps 10 ps of setup beyond the constraints' own uncertainty,
+# which is read from their text, since the timer has no query for it.
+set channel [open $::env(SDC_FILE)]
+set sdc_text [read $channel]
+close $channel
+if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)} $sdc_text -> setup_uncertainty]} {
+  error "no setup uncertainty in $::env(SDC_FILE)"
+}
+set_clock_uncertainty -setup [expr {$setup_uncertainty + 10.0}] [get_clocks {clk csr_clk}]
 
 # East-west wires have only the channels. Where the global route ends a
 # little over their tracks, it is kept and the detailed router, within a
@@ -221,7 +228,7 @@ write_verilog [stage_file route routed.v]
 # Extraction drops the router's patches, so it comes after the database
 # and the DEF are written
 extract_parasitics -for_timing -ext_model_file $flow::platform/rcx_patterns.rules
-set_clock_uncertainty -setup 33.0 [get_clocks {clk csr_clk}]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks {clk csr_clk}]
 report_stage $reports
 report_clock_skew > $reports/clock_skew.rpt
 report_slice_clocks $reports/slice_clocks.rpt
