@@ -27,6 +27,7 @@ top_ir_2               pow_top    436c74d     grid, power, ir    0 (+10)   0    
 mutants_2              pow_top    233956f     function           --        --        --        --        --     --
 top_signoff_1          pow_top    a56304f     SIGNOFF FAIL       0 (+18)   0         +10.0     none      0      --
 top_signoff_2          pow_top    beb64a0     SIGNOFF FAIL       0 (+14)   0         +10.1     none      0      --
+mutants_3              pow_top    ae84efa     function           --        --        --        --        --     --
 slice_route_1          pow_slice  1c1a4b7     sign-off           0 (+50)   0         +11.5     none      0      12,964
 slice_signoff_1        pow_slice  e51a78b     SIGNOFF PASS       0 (+60)   0         +11.1     none      0      12,885
 slice_signoff_2        pow_slice  357dc02     SIGNOFF PASS       0 (+64)   0         +11.1     none      0      12,885
