@@ -648,14 +648,6 @@ clocks have coincident rising edges, so a chain may pass between the clk and
 csr_clk flip-flops. The RTL ties scan_out to 0, and the chains exist in the
 netlist only.
 
-At the top, each chain walks its band beside the slices in strips of 12 rows,
-back and forth. Once the clock tree is built, the flip-flops between two fixed
-points of a chain (a scan pin or a slice chain) are grouped by the leaf net of
-their clock, in the order in which each leaf first appears. A link inside one
-leaf shares its whole clock path and seldom needs a hold buffer, while a link
-between leaves carries the derate of two separate clock paths and nearly
-always needed one (run top_scan_order_1).
-
 8 Sizes and margins
 ===================
 

@@ -9,7 +9,6 @@ foreach library {stage floorplan checks reports} {
 source $flow_dir/pow_top/setup.tcl
 
 open_view_stage [stage_file route routed.odb] 1
-set_cut_resistances
 set final $::env(RESULTS_DIR)/final
 set reports $final/reports
 file mkdir $reports
