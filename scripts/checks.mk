@@ -191,14 +191,15 @@ check-flat-case:
 # The SS supply of the specification
 IR_SUPPLY_V := 0.63
 IR_LEVELS   ?= pow_slice pow_top
+IR_NETS     := VDD VSS
+IR_RESULTS  ?= $(BUILD)/signoff
 
 ir-maps: check-ir-case
 	@status=0; \
 	for level in $(IR_LEVELS); do \
-	  files=$$(ls $(BUILD)/signoff/$$level/ir/*.voltage.csv 2>/dev/null); \
-	  if [ -z "$$files" ]; then echo "ir map: FAIL, no voltage files in $(BUILD)/signoff/$$level/ir"; status=1; fi; \
-	  for csv in $$files; do \
-	    net=$$(basename $$csv .voltage.csv); \
+	  for net in $(IR_NETS); do \
+	    csv=$(IR_RESULTS)/$$level/ir/$$net.voltage.csv; \
+	    if [ ! -f $$csv ]; then echo "ir map: FAIL, no $$csv"; status=1; continue; fi; \
 	    $(PYTHON) scripts/ir_map.py --csv $$csv --net $$net --design $$level --supply $(IR_SUPPLY_V) \
 	      --convert "$(CONVERT)" --out $(CHECKS)/ir/$$level/$$net.png || status=1; \
 	  done; \
