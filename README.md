@@ -19,13 +19,16 @@ tools and their versions are in `tools/README.rst`.
 
 RTL freeze is declared (specification, section 4): slice die 217.08 x
 109.62 um (23,796.3 um2), top die 304.668 x 984.69 um (300,003.5 um2).
-`pow_slice` is signed off (SIGNOFF PASS, run slice_signoff_2, commit
-357dc02, with its SRAM via pads grown to 120 nm). `pow_top` is routed to GDS
-and its second whole sign-off (run top_signoff_2, commit beb64a0) ended in
-SIGNOFF FAIL on one miss, port skew at SS on the early side (59.8 ps against
-55.6 ps on 26 of 1,580 port registers), so the block as a whole is not signed
-off. The DRC miss of top_signoff_1 (M4.W.3) is mended. The open item stands in
-`signoff/pending` and in the table below.
+`make signoff` was run once from a clean clone of commit ae84efa (run
+signoff_all_1). It built both levels from the RTL to GDS and signed the slice
+off again (SIGNOFF PASS, the figures of slice_signoff_2). The top's sign-off
+in that run was stopped after 117 minutes by the machine's out-of-memory
+killer, because other runs had been started beside it. By then 23 of its
+checks had passed, port skew and timing among them. drc, ir, routing,
+levels, goals, faults and record had not reported. A whole top sign-off of
+the same layout was started again alone (run top_signoff_3), and its result
+is not in this commit, so `pow_top` is not signed off here.
+`signoff/pending` is empty.
 
 | Item | State |
 |---|---|
@@ -33,29 +36,37 @@ off. The DRC miss of top_signoff_1 (M4.W.3) is mended. The open item stands in
 | Murphi models of the protocol and the slice pipeline (`make model`) | pass, 2 minutes |
 | Slice bench (8 runs), top bench (7 runs) | pass on RTL and in gate simulation |
 | Coverage of lines and branches | 100% slice, 99.3% top (CI) |
-| Mutants | slice 28 of 30, 17 of 20 (mutants_1); top 27 of 30, 18 of 20 (mutants_2, top_signoff_2) |
-| Slice layout and sign-off | SIGNOFF PASS (slice_signoff_2) |
-| Top layout | routed, no router violation, GDS written, DRC clean on the sampled windows (top_signoff_2) |
-| Top sign-off | SIGNOFF FAIL, 28 checks passed; open: port skew at SS, early side (59.8 ps on 26 of 1,580 port registers against 55.6 ps) (top_signoff_2) |
+| Mutants | slice 28 of 30, 17 of 20 (mutants_1); top 27 of 30, 18 of 20 (mutants_2, mutants_3) |
+| Slice layout and sign-off | SIGNOFF PASS (slice_signoff_2, again in signoff_all_1) |
+| Top layout | routed, no router violation, GDS written (signoff_all_1) |
+| Top sign-off | top_signoff_2 (beb64a0): SIGNOFF FAIL on port skew; the layout of ae84efa passed port skew and timing in signoff_all_1, whose top run was stopped; whole run top_signoff_3 pending |
 | Power grid and IR | top rebuilt as a dense M8/M9 mesh (top_ir_2): 0.57% VDD, 0.65% VSS against 1.6% (top_signoff_2) |
-| Scan shift through every chain, reset-X simulation, SLVT share, channels | pass (`make checks`) |
-| Flat timing across the hierarchy | pass: setup +12.6 ps at SS, hold +10.1 ps at FF (top_signoff_2) |
-| IR maps | slice and top, VDD and VSS (runs/img) |
+| Scan shift through every chain, reset-X simulation, SLVT share, channels | pass (`make checks`, signoff_all_1) |
+| Flat timing across the hierarchy | pass: hold +10.1 ps at FF between registers (signoff_all_1) |
+| IR maps | slice and top, VDD and VSS (runs/img, top_signoff_2) |
 
-The flow at this commit is one step past the signed-off layout: the top's
-routing stage now also puts early port registers behind a delay buffer for
-each leaf net. `make gds-top` at this commit rebuilt the top to GDS with it:
-the port registers from -25.9 to +18.7 ps of their mean at SS, setup
-+15.3 ps and hold +10.2 ps in the finish stage (flow extraction; see the run
-record top_signoff_2). That layout has not been signed off.
+Open items:
 
-Open beyond the sign-off miss: `make signoff` has not been run from a clean
-checkout; the top's routing stage sets the setup uncertainty as literals
-(43 ps for repair, 33 ps after) that repeat the constraints' figure; the
-top's clock-tree stage still inserts about 21,800 hold buffers on the scan
-path; the two finish scripts are near copies; the mutant survivors listed in
-runs/mutants_2.rst stay. A clean clone with an empty HOME passed `make ci`
-(11 passed, 12.4 minutes) at commit 0795ae2.
+- The whole top sign-off of the layout of ae84efa (top_signoff_3).
+- The top carries 96,476 timing-repair buffers among its 144,024 cells.
+  Most end at scan inputs, because its chains link flip-flops on different
+  clock leaves. A trial that regrouped the chains by clock leaf cut them to
+  56,140, but sign-off then missed hold by 7.1 ps on 12 input-port paths, and
+  it was reverted (top_scan_order_1). On those paths the flow read +26.1 ps
+  where sign-off read -7.1 ps, from another reference register and later
+  gated clocks. That gap is not closed.
+- The flow's extraction gives vias no resistance, since the kit's
+  technology LEF has none, where sign-off sets one. This holds at both
+  levels.
+- About 23,000 to 34,000 buffers that repair_design adds after the top's
+  global route were not traced to a cause.
+- The two finish scripts are near copies. The mutant survivors in
+  runs/mutants_3.rst stay, and the top bench does not check the ready
+  list's order for atomic descriptors (the slice bench does).
+
+A clean clone with an empty HOME passed `make ci` (11 passed, 14.0 minutes)
+at commit 58bf936. The commits after it change records, documents and the
+ir-maps rule, which `make ci` does not run.
 
 ## Targets and results
 
@@ -72,7 +83,8 @@ runs/mutants_2.rst stay. A clean clone with an empty HOME passed `make ci`
 | Slice outline | about 2:1, at least 92 um tall | 214.92 x 107.46 um core | slice_signoff_1 |
 | Channels | at most 12 um | 11.34 um | check-channels |
 | Slice cells | 48,000 planned, 72,000 bar | 39,461 | slice_signoff_1 |
-| Top own cells | 32,000 planned, 48,000 bar | 45,466 | top_place_2 |
+| Top own cells after synthesis | 32,000 planned, 48,000 bar | 45,466 | top_place_2 |
+| Top own cells after layout | (not bounded) | 144,024, of which 96,476 timing-repair buffers | signoff_all_1 |
 | SLVT share | at most 28% | slice 4.6%, top 6.5% placed | check-slvt |
 | Power at SS | (for IR) | slice 24.2 mW, top with slices 229.8 mW | slice_signoff_2, top_signoff_2 |
 
