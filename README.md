@@ -19,16 +19,13 @@ tools and their versions are in `tools/README.rst`.
 
 RTL freeze is declared (specification, section 4): slice die 217.08 x
 109.62 um (23,796.3 um2), top die 304.668 x 984.69 um (300,003.5 um2).
-`make signoff` was run once from a clean clone of commit ae84efa (run
-signoff_all_1). It built both levels from the RTL to GDS and signed the slice
-off again (SIGNOFF PASS, the figures of slice_signoff_2). The top's sign-off
-in that run was stopped after 117 minutes by the machine's out-of-memory
-killer, because other runs had been started beside it. By then 23 of its
-checks had passed, port skew and timing among them. drc, ir, routing,
-levels, goals, faults and record had not reported. A whole top sign-off of
-the same layout was started again alone (run top_signoff_3), and its result
-is not in this commit, so `pow_top` is not signed off here.
-`signoff/pending` is empty.
+Both levels are signed off on the layouts that `make signoff` built from a
+clean clone of commit ae84efa: `pow_slice` by SIGNOFF PASS in signoff_all_1
+(the figures of slice_signoff_2), and `pow_top` by SIGNOFF PASS in
+top_signoff_3, a whole run started alone after the top's run inside
+signoff_all_1 had been stopped by the machine's out-of-memory killer.
+`signoff/pending` is empty. The flow at this commit builds the same layouts
+byte for byte.
 
 | Item | State |
 |---|---|
@@ -36,18 +33,18 @@ is not in this commit, so `pow_top` is not signed off here.
 | Murphi models of the protocol and the slice pipeline (`make model`) | pass, 2 minutes |
 | Slice bench (8 runs), top bench (7 runs) | pass on RTL and in gate simulation |
 | Coverage of lines and branches | 100% slice, 99.3% top (CI) |
-| Mutants | slice 28 of 30, 17 of 20 (mutants_1); top 27 of 30, 18 of 20 (mutants_2, mutants_3) |
+| Mutants | slice 28 of 30, 17 of 20 (mutants_1); top 27 of 30, 18 of 20 (mutants_2, mutants_3, top_signoff_3) |
 | Slice layout and sign-off | SIGNOFF PASS (slice_signoff_2, again in signoff_all_1) |
-| Top layout | routed, no router violation, GDS written (signoff_all_1) |
-| Top sign-off | top_signoff_2 (beb64a0): SIGNOFF FAIL on port skew; the layout of ae84efa passed port skew and timing in signoff_all_1, whose top run was stopped; whole run top_signoff_3 pending |
-| Power grid and IR | top rebuilt as a dense M8/M9 mesh (top_ir_2): 0.57% VDD, 0.65% VSS against 1.6% (top_signoff_2) |
+| Top layout | routed, no router violation, GDS written, DRC clean on the sampled windows (top_signoff_3) |
+| Top sign-off | SIGNOFF PASS, 28 checks passed (top_signoff_3) |
+| Power grid and IR | dense M8/M9 mesh (top_ir_2): 0.57% VDD, 0.65% VSS against 1.6% (top_signoff_3) |
 | Scan shift through every chain, reset-X simulation, SLVT share, channels | pass (`make checks`, signoff_all_1) |
-| Flat timing across the hierarchy | pass: hold +10.1 ps at FF between registers (signoff_all_1) |
-| IR maps | slice and top, VDD and VSS (runs/img, top_signoff_2) |
+| Flat timing across the hierarchy | pass: hold +10.1 ps at FF between registers, 0.2 ps on port paths (signoff_all_1) |
+| IR maps | slice and top, VDD and VSS (runs/img, top_signoff_3) |
 
 Open items:
 
-- The whole top sign-off of the layout of ae84efa (top_signoff_3).
+- Hold at FF keeps only +2.3 ps at the top, on input-port paths.
 - The top carries 96,476 timing-repair buffers among its 144,024 cells.
   Most end at scan inputs, because its chains link flip-flops on different
   clock leaves. A trial that regrouped the chains by clock leaf cut them to
@@ -73,12 +70,12 @@ ir-maps rule, which `make ci` does not run.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slice | 900 MHz at SS, hold at FF | setup +64.3 ps, hold +11.1 ps | slice_signoff_2 |
-| Core clock, top | 900 MHz at SS, hold at FF | setup +25.2 ps, hold +2.4 ps (sign-off) | top_signoff_2 |
+| Core clock, top | 900 MHz at SS, hold at FF | setup +12.7 ps, hold +2.3 ps (sign-off) | top_signoff_3 |
 | Free-lock latency | at most 6 cycles | 6 | slice bench, workload |
 | Slice saturated rate | at least 0.5 a cycle | 0.500 | slice bench, saturation |
 | Lock-storm rate | at least 2.0 a cycle | 2.000 | top bench, lock_storm |
 | Static IR drop, slice share | 0.8% at the workload's power | 0.33% VDD, 0.32% VSS (estimate) | slice_signoff_2 |
-| Static IR drop, top share | 1.6% at the workload's power | 0.57% VDD, 0.65% VSS (3.59 and 4.09 mV, estimate) | top_signoff_2 |
+| Static IR drop, top share | 1.6% at the workload's power | 0.57% VDD, 0.65% VSS (3.58 and 4.09 mV, estimate) | top_signoff_3 |
 | Slice utilization | 54% | 55.5% at sign-off (cells, taps, macros) | slice_signoff_1 |
 | Slice outline | about 2:1, at least 92 um tall | 214.92 x 107.46 um core | slice_signoff_1 |
 | Channels | at most 12 um | 11.34 um | check-channels |
@@ -86,11 +83,11 @@ ir-maps rule, which `make ci` does not run.
 | Top own cells after synthesis | 32,000 planned, 48,000 bar | 45,466 | top_place_2 |
 | Top own cells after layout | (not bounded) | 144,024, of which 96,476 timing-repair buffers | signoff_all_1 |
 | SLVT share | at most 28% | slice 4.6%, top 6.5% placed | check-slvt |
-| Power at SS | (for IR) | slice 24.2 mW, top with slices 229.8 mW | slice_signoff_2, top_signoff_2 |
+| Power at SS | (for IR) | slice 24.2 mW, top with slices 229.7 mW | slice_signoff_2, top_signoff_3 |
 
-The figures come from commit beb64a0 for the top (top_signoff_2) and 357dc02
-for the slice (slice_signoff_2), as each run record states; rows that name an
-older run come from that run's commit.
+The figures come from commit ae84efa for the top (top_signoff_3, signoff_all_1)
+and 357dc02 for the slice (slice_signoff_2, reproduced at ae84efa), as each
+run record states; rows that name an older run come from that run's commit.
 
 ## Use
 
