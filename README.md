@@ -61,9 +61,8 @@ Open items:
   runs/mutants_3.rst stay, and the top bench does not check the ready
   list's order for atomic descriptors (the slice bench does).
 
-A clean clone with an empty HOME passed `make ci` (11 passed, 14.0 minutes)
-at commit 58bf936. The commits after it change records, documents and the
-ir-maps rule, which `make ci` does not run.
+A clean clone with an empty HOME passed `make ci` (11 passed, 11.3 minutes)
+at commit 3dee1f3.
 
 ## Targets and results
 
