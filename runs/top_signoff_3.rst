@@ -41,8 +41,12 @@ cell area                           19,103 um2           19,004 um2           --
 The earliest port register at SS is still g_rx[2].u_rx_link.in_data[38], now
 at 0.717 ns against a mean of 0.750 ns. The routing stage's own report read
 the 1,584 port registers from -25.9 to +18.7 ps of their mean. Setup slack
-fell by 12.5 ps. Hold at FF keeps only 2.3 ps, on input-port paths, which is
-where the flow and sign-off read hold most differently (top_scan_order_1).
+fell by 12.5 ps. Hold at FF keeps only 2.3 ps, on the paths from
+u_slice2/dsp_desc[44] into the dispatch queue g_dispatch[2] (timed with the
+slice's FF view). Of the input ports, axi_wdata keeps the least, +10.0 ps, and
+the parser inputs keep +26.5 ps; those are where the flow and sign-off read
+hold most differently (top_scan_order_1). The worst hold paths come from
+timing/func/FF/sta.tsv of this run.
 
 Flat timing (``make flat-timing``, in signoff_all_1) passed: register to
 register hold +10.1 ps at FF in both modes, and 0.2 ps over paths with ports,

@@ -44,7 +44,10 @@ byte for byte.
 
 Open items:
 
-- Hold at FF keeps only +2.3 ps at the top, on input-port paths.
+- Hold at FF keeps only +2.3 ps at the top, on the paths from a slice's
+  outputs (u_slice2/dsp_desc) into the top's dispatch queue, which sign-off
+  times with the slice's FF view. The input-port paths keep +10.0 ps or more
+  (axi_wdata), the parser inputs +26.5 ps (top_signoff_3, func/FF).
 - The top carries 96,476 timing-repair buffers among its 144,024 cells.
   Most end at scan inputs, because its chains link flip-flops on different
   clock leaves. A trial that regrouped the chains by clock leaf cut them to
