@@ -127,13 +127,16 @@ proc output_net {inst pin} {
 
 # Chains are cut from the flops sorted by height, so each chain covers one
 # band of rows, and run west to east inside it from scan_in to scan_out.
+# With a strip height, each side of the blocks is walked in strips of that
+# height, back and forth, so that the west side ends and the east side
+# starts next to the blocks and each flop's neighbour stands close by.
 # The chains of hardened blocks (south to north) are shared out in order:
 # a chain takes its band's flops west of the blocks, then its share of the
 # block chains, then its band's flops east of them. SDFH captures the
 # inverse of SI and each block chain shifts unchanged, so a chain with an
 # odd count of own flops ends in an inverter and one with an even count in
 # a buffer: every chain then shifts scan_in to scan_out unchanged.
-proc stitch_scan_chains {scan_in scan_out chains {blocks {}} {block_chains 0}} {
+proc stitch_scan_chains {scan_in scan_out chains {blocks {}} {block_chains 0} {strip_height 0}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [scan_flops] {
@@ -173,6 +176,10 @@ proc stitch_scan_chains {scan_in scan_out chains {blocks {}} {block_chains 0}} {
         lappend east $entry
       }
     }
+    if {$strip_height > 0} {
+      set west [serpentine $west $strip_height 1]
+      set east [serpentine $east $strip_height 0]
+    }
 
     set previous [[$block findBTerm "$scan_in\[$chain\]"] getNet]
     foreach entry $west {
@@ -205,6 +212,34 @@ proc stitch_scan_chains {scan_in scan_out chains {blocks {}} {block_chains 0}} {
   return $report
 }
 
+# Flops {inst x y} in strips of the given height (microns) from south to
+# north, alternately west to east and back; end_east makes the last strip
+# run west to east
+proc serpentine {flops strip_height end_east} {
+  if {[llength $flops] == 0} {
+    return {}
+  }
+  set step [expr {round($strip_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set flops [lsort -integer -index 2 $flops]
+  set base [lindex $flops 0 2]
+  set strips [dict create]
+  foreach entry $flops {
+    dict lappend strips [expr {([lindex $entry 2] - $base) / $step}] $entry
+  }
+  set indices [lsort -integer [dict keys $strips]]
+  set count [llength $indices]
+  set ordered {}
+  for {set position 0} {$position < $count} {incr position} {
+    set strip [lsort -integer -index 1 [dict get $strips [lindex $indices $position]]]
+    set eastward [expr {$end_east ? ($count - 1 - $position) % 2 == 0 : $position % 2 == 0}]
+    if {!$eastward} {
+      set strip [lreverse $strip]
+    }
+    lappend ordered {*}$strip
+  }
+  return $ordered
+}
+
 proc chain_flop {inst previous} {
   [$inst findITerm SI] connect $previous
   return [output_net $inst QN]
@@ -235,4 +270,139 @@ proc release_block_input {iterm} {
     }
     odb::dbNet_destroy $net
   }
+}
+
+# After the tree is built, the flops between two fixed points of a chain (a
+# scan pin, a block's chain) are grouped by the leaf net of their clock, in
+# the order in which each leaf first appears along the chain. A link inside
+# a leaf shares the whole clock path, and one between leaves nearly always
+# needed hold buffers against the derated part of the tree.
+proc reorder_chains_by_clock {scan_in chains} {
+  set block [ord::get_db_block]
+  set before 0
+  set after  0
+  set stale  {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[$block findBTerm "$scan_in\[$chain\]"] getNet]
+    set start $net
+    set segment {}
+    while 1 {
+      lassign [next_chain_element $net] iterm kind passed
+      lappend stale {*}$passed
+      if {$kind eq "flop"} {
+        lappend segment [$iterm getInst]
+        set net [output_net [$iterm getInst] QN]
+        continue
+      }
+      lassign [restitch_segment $segment $start $iterm] shared_before shared_after
+      incr before $shared_before
+      incr after  $shared_after
+      if {$kind eq "end"} {
+        break
+      }
+      regexp {\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> index
+      set start [output_net [$iterm getInst] "scan_out\[$index\]"]
+      set net $start
+      set segment {}
+    }
+  }
+  set removed [remove_unloaded_buffers $stale]
+  puts "scan: links inside one clock leaf $before before, $after after; $removed buffers removed"
+}
+
+# The next chain element on a net, through buffers: a flop's SI, a block's
+# scan input or a chain's output driver
+proc next_chain_element {net} {
+  set found {}
+  set passed {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      set pin    [[$iterm getMTerm] getName]
+      if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+        lappend found [list $iterm flop]
+      } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+        lappend found [list $iterm block]
+      } elseif {[string match scan_out_driver_* [$inst getName]]} {
+        lappend found [list $iterm end]
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend passed $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan chain splits or ends at net [$net getName]: [llength $found] next elements"
+  }
+  return [list {*}[lindex $found 0] $passed]
+}
+
+proc restitch_segment {segment start end_iterm} {
+  set groups [dict create]
+  set shared_before 0
+  set previous_clock ""
+  foreach inst $segment {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq $previous_clock} {
+      incr shared_before
+    }
+    set previous_clock $clock
+    dict lappend groups $clock $inst
+  }
+  set ordered {}
+  foreach clock [dict keys $groups] {
+    lappend ordered {*}[dict get $groups $clock]
+  }
+  set shared_after [expr {[llength $segment] - [dict size $groups]}]
+  if {$ordered eq $segment} {
+    return [list $shared_before $shared_after]
+  }
+
+  set previous $start
+  foreach inst $ordered {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [output_net $inst QN]
+  }
+  $end_iterm disconnect
+  $end_iterm connect $previous
+  return [list $shared_before $shared_after]
+}
+
+# Buffers left without loads, and then their nets, go
+proc remove_unloaded_buffers {candidates} {
+  set removed 0
+  set pending $candidates
+  while {[llength $pending] > 0} {
+    set next {}
+    foreach inst [lsort -unique $pending] {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      incr removed
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      if {$input ne "NULL"} {
+        foreach iterm [$input getITerms] {
+          if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend next [$iterm getInst]
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  return $removed
 }

@@ -53,6 +53,9 @@ foreach corner $flow::view_corners {
     [mean_clock_arrival clk $corner] [mean_clock_arrival csr_clk $corner] $csr_delay]
 }
 
+# Scan chains follow the clock leaves, known only now
+reorder_chains_by_clock $flow::scan_in $flow::scan_chains
+
 # Port budgets count from the mean clock arrival, known only now
 read_top_constraints
 
@@ -63,6 +66,7 @@ read_top_constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+buffer_bare_ports
 repair_timing -hold -hold_margin $flow::hold_margin -max_buffer_percent $flow::hold_buffer_percent
 global_connect
 detailed_placement

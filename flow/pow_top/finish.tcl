@@ -8,7 +8,8 @@ foreach library {stage floorplan checks reports} {
 }
 source $flow_dir/pow_top/setup.tcl
 
-open_view_stage [stage_file route routed.odb] 1
+open_view_stage [stage_file eco eco.odb] 1
+set_cut_resistances
 set final $::env(RESULTS_DIR)/final
 set reports $final/reports
 file mkdir $reports
@@ -41,6 +42,12 @@ write_verilog $final/pow_top.v
 extract_parasitics -ext_model_file $flow::platform/rcx_patterns.rules
 write_spef $final/pow_top.spef
 read_spef $final/pow_top.spef
+
+# The stage opened without wires, so the port budgets counted from a
+# register that was nearest the mean only then; that reference came 117 ps
+# after the capturing clock at SS on the parser inputs. They are counted
+# again on the extracted wires, as sign-off counts them.
+read_top_constraints
 
 report_stage $reports
 foreach corner $flow::view_corners {

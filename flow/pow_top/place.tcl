@@ -54,9 +54,13 @@ foreach channel $channels {
 
 # Each top chain takes four slice chains, two top chains to a slice. The
 # chains are stitched by the final places, because a chain ordered before
-# the timing-driven pass runs its flops far apart.
+# the timing-driven pass runs its flops far apart. Beside the slices the
+# flops stand about 0.27 to a square micron, and strips of 12 rows (3.24 um)
+# give the shortest mean link there, about 2.2 um, where links ordered by x
+# alone ran up and down the band's 61 um. The clock stage regroups them by
+# clock leaf along this order.
 set chains [stitch_scan_chains $flow::scan_in $flow::scan_out $flow::scan_chains \
-  [slice_column] $flow::slice_chains]
+  [slice_column] $flow::slice_chains 3.24]
 foreach chain $chains {
   puts [format "scan chain %d: %d own flops and %d slice chains" {*}$chain]
 }

@@ -143,6 +143,7 @@ proc balance_port_registers {clock_name margin report rules} {
 }
 
 open_view_stage [stage_file cts cts.odb] 1
+set_cut_resistances
 set reports $::env(RESULTS_DIR)/route/reports
 file mkdir $reports
 set_routing_layers -signal $flow::signal_layers -clock $flow::clock_layers
@@ -184,6 +185,7 @@ unset_case_analysis [get_ports $flow::scan_enable]
 repair_design
 set_case_analysis 0 [get_ports $flow::scan_enable]
 repair_timing -setup
+buffer_bare_ports
 
 # Global routes read the clock tree some 70 ps later at SS than placed or
 # extracted wires do, and hold repair on them put in some 17,700 buffers

@@ -113,6 +113,51 @@ proc read_top_constraints {} {
 }
 
 
+# The technology LEF gives the cuts no resistance, so the extractor takes
+# every via as a short, where sign-off sets one. The cuts take the
+# platform's values for the wire estimates.
+proc set_cut_resistances {} {
+  set channel [open $::flow::platform/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (V[0-9]+) -resistance (\S+)} $text] {
+    [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no cut resistance in $::flow::platform/setRC.tcl"
+  }
+}
+
+# Setup repair takes out buffers, those at the ports among them, and every
+# signal port must meet a buffer. A port left bare gets one again.
+proc buffer_bare_ports {} {
+  set added 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+      -buffer_name port_buffer -net_name port_net
+    incr added
+  }
+  puts "port buffers put back: $added"
+}
+
 # Clock arrival at each slice's pin against the mean at the top's own
 # registers, at every corner. The slice adds its view's insertion delay
 # behind the pin.

@@ -36,14 +36,33 @@ $(eval $(call top_view_stage,cts,$(BUILD)/pow_top/place/pow_top_placed.odb,cts,c
 $(eval $(call top_view_stage,route,$(BUILD)/pow_top/cts/pow_top_cts.odb,routed,route))
 
 # ----------------------------------------------------------------------------
+# Hold ECO on the routed top
+# ----------------------------------------------------------------------------
+
+# The list comes from sign-off's slack tables (scripts/eco_hold_list.py)
+TOP_ROUTED   := $(BUILD)/pow_top/route/pow_top_routed.odb
+TOP_ECO      := $(BUILD)/pow_top/eco/pow_top_eco.odb
+TOP_ECO_LIST := $(FLOW_DIR)/pow_top/eco_hold.tsv
+
+$(BUILD)/pow_top/eco/inputs.sha256: FORCE $(TOP_ROUTED) $(TOP_ECO_LIST) $(pow_top_SDC) $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS)
+	$(call stamp_recipe,$(FLOW_LIBRARY) $(FLOW_DIR)/pow_top/setup.tcl $(FLOW_DIR)/pow_top/eco.tcl \
+	  $(TOP_ROUTED) $(TOP_ECO_LIST) $(pow_top_SDC) $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS))
+
+$(TOP_ECO): private pow_top_LEFS := $(TOP_VIEW_LEFS)
+$(TOP_ECO): private pow_top_LIBS :=
+$(TOP_ECO): $(BUILD)/pow_top/eco/inputs.sha256
+	$(call run_stage,pow_top,eco,,SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) ECO_LIST=$(abspath $(TOP_ECO_LIST)))
+
+.PHONY: pow_top-eco
+pow_top-eco: $(TOP_ECO)
+
+# ----------------------------------------------------------------------------
 # Finished top
 # ----------------------------------------------------------------------------
 
-TOP_ROUTED := $(BUILD)/pow_top/route/pow_top_routed.odb
-
-$(BUILD)/pow_top/final/inputs.sha256: FORCE $(TOP_ROUTED) $(pow_top_SDC) $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS)
+$(BUILD)/pow_top/final/inputs.sha256: FORCE $(TOP_ECO) $(pow_top_SDC) $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS)
 	$(call stamp_recipe,$(FLOW_LIBRARY) $(FLOW_DIR)/pow_top/setup.tcl $(FLOW_DIR)/pow_top/finish.tcl \
-	  $(TOP_ROUTED) $(pow_top_SDC) $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS))
+	  $(TOP_ECO) $(pow_top_SDC) $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS))
 
 $(TOP_FINAL).odb: private pow_top_LEFS := $(TOP_VIEW_LEFS)
 $(TOP_FINAL).odb: private pow_top_LIBS :=

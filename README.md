@@ -24,8 +24,13 @@ clean clone of commit ae84efa: `pow_slice` by SIGNOFF PASS in signoff_all_1
 (the figures of slice_signoff_2), and `pow_top` by SIGNOFF PASS in
 top_signoff_3, a whole run started alone after the top's run inside
 signoff_all_1 had been stopped by the machine's out-of-memory killer.
-`signoff/pending` is empty. The flow at this commit builds the same layouts
-byte for byte.
+`signoff/pending` is empty. The flow at this commit builds the same slice
+byte for byte, but a new top: its scan chains follow the clock leaves (about
+40,000 fewer buffers) and a hold ECO stage from sign-off's slack tables
+(specification, section 6.4). On that top, `signoff run --only
+slack,electrical` passed (setup +19.6 ps, hold +9.9 ps; run top_eco_1); its
+whole sign-off has not run yet, so the top's signed-off layout is still that
+of ae84efa.
 
 | Item | State |
 |---|---|
