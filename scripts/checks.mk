@@ -16,9 +16,9 @@ expect_fail = if $(1) > $(strip $(2)) 2>&1; then cat $(2); echo "$(strip $(3)) p
 .PHONY: checks check-scan check-scan-slice check-scan-top check-scan-case \
         check-xprop check-xprop-slice check-xprop-top check-xprop-gates check-xprop-case \
         check-slvt check-slvt-case check-channels check-channels-case \
-        flat-timing check-flat-case ir-maps check-ir-case
+        flat-timing check-flat-case ir-maps check-ir-case check-eco-case
 
-checks: check-scan check-xprop check-slvt check-channels check-ir-case
+checks: check-scan check-xprop check-slvt check-channels check-ir-case check-eco-case
 
 $(CELL_MODELS): scripts/cell_models.py tb/models/ICGx1_ASAP7_75t_R.v
 	@mkdir -p $(CHECKS)
@@ -215,3 +215,16 @@ check-ir-case:
 	@$(call expect_fail,$(PYTHON) scripts/ir_map.py --csv tests/cases/ir_bad/VDD.voltage.csv --net VDD \
 	  --design ir_bad --supply $(IR_SUPPLY_V) --convert "$(CONVERT)" --out $(CHECKS)/ir/ir_bad/VDD.png, \
 	  $(CHECKS)/ir_bad.log,ir_bad,"has no column")
+
+# ----------------------------------------------------------------------------
+# Hold ECO list
+# ----------------------------------------------------------------------------
+
+# An endpoint whose setup can't pay for its hold buffers stops the generator
+check-eco-case:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/eco_case.tsv
+	@$(call expect_fail,$(PYTHON) scripts/eco_hold_list.py --signoff tests/cases/eco_bad \
+	  --list $(CHECKS)/eco_case.tsv --round eco_bad --source eco_bad,$(CHECKS)/eco_case.log, \
+	  eco_bad,"cannot pay for them")
+	@test ! -e $(CHECKS)/eco_case.tsv || { echo "eco_bad wrote a list"; exit 1; }

@@ -49,6 +49,7 @@ layout() {
   step reset_x make check-xprop-slice check-xprop-top check-xprop-case
   step top_synthesis make build/pow_top/synth/pow_top.v
   step slvt_share make check-slvt
+  step eco_list_case make check-eco-case
   step slice_early verdict signoff/pow_slice.toml \
     --early build/pow_slice/place/pow_slice_placed.def --out build/ci/slice_early
   step top_early verdict signoff/pow_top.toml \
@@ -77,4 +78,4 @@ done
 
 echo
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
