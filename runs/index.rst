@@ -32,9 +32,11 @@ signoff_all_1          both       ae84efa     GDS, slice PASS    --        --   
 top_signoff_3          pow_top    ae84efa     SIGNOFF PASS       0 (+15)   0         +10.1     none      0      --
 top_scan_order_1       pow_top    920df90     sign-off timing    0 (+26)   0         +8.8      none      0      206,661
 top_eco_1              pow_top    6b733bf     sign-off timing    0 (+15)   0         +10.2     none      0      206,673
+top_signoff_4          pow_top    6b733bf     SIGNOFF FAIL       0 (+15)   0         +10.2     none      0      206,673
 slice_route_1          pow_slice  1c1a4b7     sign-off           0 (+50)   0         +11.5     none      0      12,964
 slice_signoff_1        pow_slice  e51a78b     SIGNOFF PASS       0 (+60)   0         +11.1     none      0      12,885
 slice_signoff_2        pow_slice  357dc02     SIGNOFF PASS       0 (+64)   0         +11.1     none      0      12,885
+slice_signoff_3        pow_slice  1cfa100     SIGNOFF PASS       0 (+64)   0         +11.1     none      0      12,885
 =====================  =========  ==========  =================  ========  ========  ========  ========  =====  ===========
 
 The records are in this folder under the run's name. A positive WNS is shown

@@ -80,3 +80,6 @@ the flow until the input-port hold gap between the flow and sign-off is
 closed. The whole sign-off of ae84efa (top_signoff_3) shows how much hold
 that layout keeps on the same paths. The buffers that repair_design adds
 after global routing (22,896 in the trial) were not traced to their cause.
+
+The same flow came back at commit 6b733bf with a hold ECO stage from this
+run's slack tables (run top_eco_1).
