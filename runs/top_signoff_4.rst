@@ -61,4 +61,34 @@ placed cells                        --                   104,204              --
 The top's own cells drew 33.2 mW at SS here (clock 4.7 mW, leakage
 1.6 mW). top_scan_order_1 read 32.9 mW for the layout before the ECO.
 
+Levels, power and IR after slice_signoff_3
+------------------------------------------
+
+Once slice_signoff_3 had judged the slice's GDS in ``build/signoff``,
+``signoff run signoff/pow_top.toml --only levels,power,ir -j 8`` (own
+output folder) ran on the same top files and passed all three:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 653 s
+           note: each pow_slice counts with the 24.24 mW of its own run
+   PASS  ir           2 of 2 items passed, 1861 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: power_mw=227.12
+   SIGNOFF PARTIAL pow_top (not signed off): 3 passed
+
+With the eight slices the workload draws 227.1 mW at SS (229.7 mW in
+top_signoff_3). The static drop is 0.65% VDD (4.08 mV) and 0.70% VSS
+(4.43 mV), against the top's share of 1.6% (estimate), worst at the east edge
+near y = 517 um among the top's own cells, as without the slices: the slices'
+current enters the grid over their own area and lifts the drop in the side
+strips little. The maps below come from this run's voltage files
+(``make ir-maps`` with IR_RESULTS pointing at it).
+
+No single whole run has signed off this top: the whole run failed levels,
+and the follow-up ran three checks. A whole run on the same files is the
+next step.
+
 .. image:: img/top_eco_1.png
+.. image:: img/top_ir_vdd_5.png
+.. image:: img/top_ir_vss_5.png
