@@ -85,6 +85,14 @@ current enters the grid over their own area and lifts the drop in the side
 strips little. The maps below come from this run's voltage files
 (``make ir-maps`` with IR_RESULTS pointing at it).
 
+On the same build, ``make checks`` passed (scan shift through all 16 chains
+of 8,016 to 8,018 flip-flops, reset-X, SLVT 9.1% of the final netlist,
+channels 11.34 um), and ``make flat-timing`` (both netlists, the flow's final
+parasitics) passed between registers: setup +24.2 ps at SS, hold +10.2 ps at
+FF. Over paths with ports it read setup -7.1 ps and hold -15.9 ps, with the
+port budgets counted from the mean over all registers, the slices' included;
+the script reports those and leaves them to sign-off.
+
 No single whole run has signed off this top: the whole run failed levels,
 and the follow-up ran three checks. A whole run on the same files is the
 next step.

@@ -48,7 +48,7 @@ PASS; that run is the first open item.
 | Top sign-off | SIGNOFF PASS on the layout of ae84efa (top_signoff_3); on this commit's layout 28 checks passed and levels failed (top_signoff_4), then levels, power and ir passed |
 | Power grid and IR | dense M8/M9 mesh (top_ir_2): 0.65% VDD, 0.70% VSS against 1.6% with the slices' 24.24 mW each (top_signoff_4, levels, power and ir run) |
 | Scan shift through every chain, reset-X simulation, SLVT share, channels | pass (`make checks` on this commit's top) |
-| Flat timing across the hierarchy | pass: setup +24.2 ps at SS and hold +10.2 ps at FF between registers (this commit's top, top_signoff_4); see the open items for port paths |
+| Flat timing across the hierarchy | pass: setup +24.2 ps at SS and hold +10.2 ps at FF between registers (`make flat-timing` on this commit's top, with the flow's final parasitics); see the open items for port paths |
 | IR maps | slice and top, VDD and VSS (runs/img, slice_signoff_2, top_signoff_4) |
 
 Open items:
