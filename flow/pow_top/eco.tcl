@@ -58,5 +58,8 @@ check_stage $reports $flow::macro_orients
 save_stage eco eco
 write_verilog [stage_file eco eco.v]
 
+# The port budgets were counted before there were wires; as in the finish
+# stage they are counted again on the extracted ones for the report
 extract_parasitics -for_timing -ext_model_file $flow::platform/rcx_patterns.rules
+read_top_constraints
 report_stage $reports
