@@ -37,3 +37,8 @@ max    = 6
 [[goal]]
 figure = "bench_saturated_descriptors_per_cycle"
 min    = 0.5
+
+# Outline fixed at RTL freeze: 217.08 x 109.62 um die, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 23796.4

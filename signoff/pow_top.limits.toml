@@ -75,3 +75,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_descriptors_per_cycle"
 min    = 2.0
+
+# Outline fixed at RTL freeze: 304.668 x 984.69 um die around the slice column
+[[goal]]
+figure = "die_area_um2"
+max    = 300003.6
