@@ -2,11 +2,15 @@
 # tools.mk  Synthesis and equivalence rules and tool settings
 # ----------------------------------------------------------------------------
 
-GATESYN  ?= gatesyn
-EQCHECK  ?= eqcheck
-LAYPNR   ?= laypnr
-POPPY    ?= poppy
-SIM_RUN  ?= $(POPPY) sim
+GATESYN   ?= gatesyn
+EQCHECK   ?= eqcheck
+LAYPNR    ?= laypnr
+POPPY     ?= poppy
+SIM_RUN   ?= $(POPPY) sim
+
+# The layout stages run the place-and-route tool with its hooks
+PNR       ?= $(LAYPNR)
+PNR_HOOKS ?= tools/pnr_hooks.tcl
 
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
