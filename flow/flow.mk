@@ -6,11 +6,11 @@ FLOW_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 BUILD        ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# Place and route tool, and its thread count for repeatable runs
-PNR          ?= $(if $(LAYPNR),$(LAYPNR),openroad)
+# Place and route tool, its hooks and its thread count for repeatable runs
+PNR          ?= openroad
 PNR_FLAGS    ?= -no_init -exit
 PNR_THREADS  ?= 8
-PNR_HOOKS    ?= $(if $(LAYPNR),tools/pnr_hooks.tcl)
+PNR_HOOKS    ?=
 VIEWER       ?= openroad
 
 SHELL        := /bin/bash
@@ -44,7 +44,8 @@ define stamp_recipe
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-# block, script, optional log name and settings
+# block, script (the block's own, else the one that both share), optional
+# log name and settings
 define run_stage
 	@rm -f $@
 	@mkdir -p $(@D)
@@ -53,7 +54,7 @@ define run_stage
 	  SYNTH_NETLIST_FILES=$(abspath $($(1)_NETLIST)) \
 	  ADDITIONAL_LEFS="$(abspath $($(1)_LEFS))" ADDITIONAL_LIBS="$(abspath $($(1)_LIBS))" \
 	  PNR_HOOKS=$(abspath $(PNR_HOOKS)) $(4) \
-	  $(PNR) $(PNR_FLAGS) $(abspath $(FLOW_DIR)/$(1)/$(2).tcl) 2>&1 | tee $(if $(3),$(3),$(2)).log
+	  $(PNR) $(PNR_FLAGS) $(abspath $(firstword $(wildcard $(FLOW_DIR)/$(1)/$(2).tcl) $(FLOW_DIR)/$(2).tcl)) 2>&1 | tee $(if $(3),$(3),$(2)).log
 	@test -s $@
 endef
 
@@ -127,7 +128,7 @@ SLICE_VIEWS  := $(BUILD)/pow_slice/views/pow_slice
 VIEW_CORNERS := SS TT FF
 
 $(BUILD)/pow_slice/final/inputs.sha256: FORCE $(SLICE_ROUTED) $(pow_slice_SDC)
-	$(call stamp_recipe,$(FLOW_LIBRARY) $(FLOW_DIR)/pow_slice/setup.tcl $(FLOW_DIR)/pow_slice/finish.tcl \
+	$(call stamp_recipe,$(FLOW_LIBRARY) $(FLOW_DIR)/pow_slice/setup.tcl $(FLOW_DIR)/finish.tcl \
 	  $(SLICE_ROUTED) $(pow_slice_SDC))
 
 $(SLICE_FINAL).odb: $(BUILD)/pow_slice/final/inputs.sha256

@@ -107,3 +107,31 @@ proc save_stage {stage suffix} {
   write_db  [stage_file $stage $suffix.odb]
   write_def [stage_file $stage $suffix.def]
 }
+
+# The technology LEF gives the cuts no resistance, so the extractor takes
+# every via as a short, where sign-off sets one. The cuts take the
+# platform's values for the wire estimates.
+proc set_cut_resistances {} {
+  set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (V[0-9]+) -resistance (\S+)} $text] {
+    [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no cut resistance in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+}
+
+# Checks, database, DEF and netlist of a routed stage, then its wires
+# extracted for the reports. Extraction drops the router's patches, so it
+# comes after the database and the DEF are written.
+proc save_routed_stage {stage suffix reports} {
+  check_stage $reports $::flow::macro_orients
+  save_stage $stage $suffix
+  write_verilog [stage_file $stage $suffix.v]
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}

@@ -71,5 +71,8 @@ for name in cuts.split():
 
 if errors:
     sys.exit(1)
-merged.write(out)
+# No time stamps, so that an unchanged layout streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
 print(f"wrote {out}")

@@ -37,17 +37,10 @@ detailed_route -output_drc $reports/route_drc.rpt
 if {[info commands ::flow::repair_routed] ne ""} {
   ::flow::repair_routed $flow::hold_margin $flow::platform/rcx_patterns.rules
 }
-check_placement
 
 # ----------------------------------------------------------------------------
 # Checks and results
 # ----------------------------------------------------------------------------
 
-check_stage $reports $flow::macro_orients
-save_stage route routed
-write_verilog [stage_file route routed.v]
-
-# Extraction drops the router's patches, so it comes after the database
-# and the DEF are written
-extract_parasitics -for_timing -ext_model_file $flow::platform/rcx_patterns.rules
+save_routed_stage route routed $reports
 report_stage $reports

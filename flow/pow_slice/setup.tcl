@@ -66,3 +66,87 @@ proc slice_pin_edges {} {
   set east  [ports_except [port_names [all_outputs]] {csr_*}]
   return [dict create left $west right $east bottom $south]
 }
+
+# The kit's SRAMs carry their supply pins on M4 at 96 nm, an even multiple of
+# M4's minimum width, which rule M4.W.3 forbids. The macro grid's M4-to-M5
+# vias draw their M4 pad to the pin's size, and the SRAMs are black boxes in
+# the GDS, so each such pad stands alone there. Each pad is grown by one
+# 24 nm grid step to 120 nm, an odd multiple, as a strap shape of its own
+# net: downwards, or upwards at the macro's lower edge, so that it stays
+# inside the macro, clear of the wires along its edge.
+proc grow_macro_via_pads {} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set m4    [$tech findLayer M4]
+  set dbu   [$block getDbUnitsPerMicron]
+  set pad_height [expr {round(0.096 * $dbu)}]
+  set step       [expr {round(0.024 * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set grown 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      set pads {}
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] ne "M4"} {
+            continue
+          }
+          set x1 [expr {$x + [$box xMin]}]
+          set y1 [expr {$y + [$box yMin]}]
+          set x2 [expr {$x + [$box xMax]}]
+          set y2 [expr {$y + [$box yMax]}]
+          if {$y2 - $y1 != $pad_height} {
+            continue
+          }
+          foreach macro $macros {
+            if {$x1 >= [$macro xMin] && $x2 <= [$macro xMax] && $y1 >= [$macro yMin] && $y2 <= [$macro yMax]} {
+              # Down, or up where the macro's edge is one step away
+              if {$y1 - $step >= [$macro yMin]} {
+                lappend pads [list $x1 [expr {$y1 - $step}] $x2 $y2]
+              } elseif {$y2 + $step <= [$macro yMax]} {
+                lappend pads [list $x1 $y1 $x2 [expr {$y2 + $step}]]
+              } else {
+                error "supply via pad at [microns $x1] [microns $y1] um has no room in its macro"
+              }
+              break
+            }
+          }
+        }
+      }
+      foreach pad $pads {
+        odb::dbSBox_create $swire $m4 {*}$pad "STRIPE"
+        incr grown
+      }
+    }
+  }
+  puts "macro via pads grown to 120 nm: $grown"
+  return $grown
+}
+
+# Final stage
+proc open_final_stage {} {
+  open_stage [stage_file route routed.odb] 1
+}
+
+proc finish_level {} {
+  if {[grow_macro_via_pads] == 0} {
+    error "no SRAM supply via pad found"
+  }
+}
+
+proc report_level {reports} {
+}

@@ -48,18 +48,13 @@ if {[dict size $wanted]} {
 }
 puts [format "eco: %d hold buffers ahead of %d endpoints" $count [dict size $wanted]]
 check_antennas -report_file $reports/antenna.rpt
-check_placement
 
 # ----------------------------------------------------------------------------
 # Checks and results
 # ----------------------------------------------------------------------------
 
-check_stage $reports $flow::macro_orients
-save_stage eco eco
-write_verilog [stage_file eco eco.v]
-
 # The port budgets were counted before there were wires; as in the finish
 # stage they are counted again on the extracted ones for the report
-extract_parasitics -for_timing -ext_model_file $flow::platform/rcx_patterns.rules
+save_routed_stage eco eco $reports
 read_top_constraints
 report_stage $reports

@@ -217,19 +217,12 @@ if {[info commands ::flow::repair_routed] ne ""} {
   ::flow::repair_routed [expr {$flow::hold_margin + 5.0}] $flow::platform/rcx_patterns.rules
 }
 check_antennas -report_file $reports/antenna.rpt
-check_placement
 
 # ----------------------------------------------------------------------------
 # Checks and results
 # ----------------------------------------------------------------------------
 
-check_stage $reports $flow::macro_orients
-save_stage route routed
-write_verilog [stage_file route routed.v]
-
-# Extraction drops the router's patches, so it comes after the database
-# and the DEF are written
-extract_parasitics -for_timing -ext_model_file $flow::platform/rcx_patterns.rules
+save_routed_stage route routed $reports
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks {clk csr_clk}]
 report_stage $reports
 report_clock_skew > $reports/clock_skew.rpt

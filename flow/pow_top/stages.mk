@@ -61,7 +61,7 @@ pow_top-eco: $(TOP_ECO)
 # ----------------------------------------------------------------------------
 
 $(BUILD)/pow_top/final/inputs.sha256: FORCE $(TOP_ECO) $(pow_top_SDC) $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS)
-	$(call stamp_recipe,$(FLOW_LIBRARY) $(FLOW_DIR)/pow_top/setup.tcl $(FLOW_DIR)/pow_top/finish.tcl \
+	$(call stamp_recipe,$(FLOW_LIBRARY) $(FLOW_DIR)/pow_top/setup.tcl $(FLOW_DIR)/finish.tcl \
 	  $(TOP_ECO) $(pow_top_SDC) $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS))
 
 $(TOP_FINAL).odb: private pow_top_LEFS := $(TOP_VIEW_LEFS)

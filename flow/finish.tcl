@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------------
-# finish.tcl  Top fill, final database, netlist and parasitics
+# finish.tcl  Fill, final database, netlist and parasitics
 # ----------------------------------------------------------------------------
 
-set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set flow_dir [file dirname [file normalize [info script]]]
 foreach library {stage floorplan checks reports} {
   source $flow_dir/lib/$library.tcl
 }
-source $flow_dir/pow_top/setup.tcl
+source $flow_dir/$::env(DESIGN_NAME)/setup.tcl
 
-open_view_stage [stage_file eco eco.odb] 1
+open_final_stage
 set_cut_resistances
 set final $::env(RESULTS_DIR)/final
 set reports $final/reports
@@ -26,34 +26,28 @@ foreach flavour {R L SL} {
 }
 filler_placement $fillers
 global_connect
-check_placement
+finish_level
 
 # ----------------------------------------------------------------------------
 # Checks and results
 # ----------------------------------------------------------------------------
 
 check_stage $reports $flow::macro_orients
-write_db  $final/pow_top.odb
-write_def $final/pow_top.def
-write_verilog $final/pow_top.v
+write_db  $final/$::env(DESIGN_NAME).odb
+write_def $final/$::env(DESIGN_NAME).def
+write_verilog $final/$::env(DESIGN_NAME).v
 
 # Extraction drops the router's patches, so it comes after the database
 # and the DEF are written
 extract_parasitics -ext_model_file $flow::platform/rcx_patterns.rules
-write_spef $final/pow_top.spef
-read_spef $final/pow_top.spef
+write_spef $final/$::env(DESIGN_NAME).spef
+read_spef $final/$::env(DESIGN_NAME).spef
 
-# The stage opened without wires, so the port budgets counted from a
-# register that was nearest the mean only then; that reference came 117 ps
-# after the capturing clock at SS on the parser inputs. They are counted
-# again on the extracted wires, as sign-off counts them.
-read_top_constraints
-
+report_level $reports
 report_stage $reports
-foreach corner $flow::view_corners {
+foreach corner {SS FF} {
   puts "corner $corner"
   report_checks -path_delay max -scenes $corner -format end -group_path_count 1 -digits 1
   report_checks -path_delay min -scenes $corner -format end -group_path_count 1 -digits 1
 }
 report_clock_skew > $reports/clock_skew.rpt
-report_slice_clocks $reports/slice_clocks.rpt
