@@ -37,10 +37,12 @@ pow_top_LIBS      := $(BUILD)/pow_slice/abstract/pow_slice_ss.lib
 # ----------------------------------------------------------------------------
 
 # A stage reruns when the checksum of its inputs changes, not their dates.
-# The stamp is rewritten only when its content differs.
+# The stamp is rewritten only when its content differs. Paths in the build
+# folder are written from its root, so that a stamp holds for any BUILD.
 define stamp_recipe
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)); echo "pnr $(PNR) threads $(PNR_THREADS) platform $(PLATFORM_DIR)"; } > $@.new
+	@{ sha256sum $(sort $(1)) | sed 's|  $(BUILD)/|  BUILD/|'; \
+	   echo "pnr $(PNR) threads $(PNR_THREADS) platform $(PLATFORM_DIR)"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
 endef
 

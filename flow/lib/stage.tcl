@@ -63,6 +63,11 @@ proc open_stage {previous {tree_built 0} {corners ""}} {
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::flow::dont_use
+
+  # Settings of the tool in use that live in the database, from its hooks
+  if {[info commands ::flow::stage_options] ne ""} {
+    ::flow::stage_options
+  }
 }
 
 # Object queries that come back empty stop the run, because a constraint
@@ -134,4 +139,15 @@ proc save_routed_stage {stage suffix reports} {
   save_stage $stage $suffix
   write_verilog [stage_file $stage $suffix.v]
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
+# Hold repair pads with the kit's delay cells, which the don't-use list bars
+# with every other weak cell (*xp*). One delay cell took the place of three
+# or four buffers at the top's inputs.
+proc with_delay_cells {script} {
+  set cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  unset_dont_use $cells
+  catch {uplevel 1 $script} message options
+  set_dont_use $cells
+  return -options $options $message
 }

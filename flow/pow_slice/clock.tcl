@@ -38,7 +38,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $flow::hold_margin
+with_delay_cells {repair_timing -hold -hold_margin $flow::hold_margin}
 global_connect
 detailed_placement
 check_placement

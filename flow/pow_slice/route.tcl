@@ -9,6 +9,7 @@ foreach library {stage floorplan checks reports} {
 source $flow_dir/pow_slice/setup.tcl
 
 open_stage [stage_file cts cts.odb] 1
+set_cut_resistances
 set reports $::env(RESULTS_DIR)/route/reports
 file mkdir $reports
 set_routing_layers -signal $flow::signal_layers -clock $flow::clock_layers
@@ -20,7 +21,7 @@ set_routing_layers -signal $flow::signal_layers -clock $flow::clock_layers
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $flow::hold_margin
+with_delay_cells {repair_timing -hold -hold_margin $flow::hold_margin}
 global_connect
 detailed_placement
 global_route -congestion_report_file $reports/congestion.rpt
@@ -35,7 +36,7 @@ detailed_route -output_drc $reports/route_drc.rpt
 # at FF. Where the tool can repair on extracted wires and route the change
 # itself, its hook does so.
 if {[info commands ::flow::repair_routed] ne ""} {
-  ::flow::repair_routed $flow::hold_margin $flow::platform/rcx_patterns.rules
+  with_delay_cells {::flow::repair_routed $flow::hold_margin $flow::platform/rcx_patterns.rules}
 }
 
 # ----------------------------------------------------------------------------

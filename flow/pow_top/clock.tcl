@@ -28,12 +28,38 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_size 24 {*}$flow::cts_options
 set_propagated_clock [all_clocks]
 
+# The slices' own trees scale with the corner unlike the top's: at FF
+# their output registers launched up to 43 ps before the dispatch and
+# egress queues captured, and some 8,000 hold buffers made up for it at
+# about 4,250 endpoints. Paths into the slices kept at least 48 ps of hold
+# at FF, and paths out of them 230 ps of setup at SS. Each slice's clock pin
+# is therefore delayed by buffers of its own, to within half a buffer
+# (7.5 ps) of the aim.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+foreach slice [slice_column] {
+  set pin     [get_pins [$slice getName]/clk]
+  set box     [[$slice findITerm clk] getBBox]
+  set at      [list [microns [$box xCenter]] [microns [$box yCenter]]]
+  set start   [pin_clock_arrival $pin FF]
+  set buffers 0
+  while {[pin_clock_arrival $pin FF] < $start + $flow::slice_clock_delay - 7.5} {
+    if {[incr buffers] > 10} {
+      error "[$slice getName]/clk still short of its delay after 10 buffers"
+    }
+    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -location $at \
+      -buffer_name slice_clk_delay -net_name slice_clk_delay
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %s/clk %.1f ps later at FF behind %d buffers" [$slice getName] \
+    [expr {[pin_clock_arrival $pin FF] - $start}] $buffers]
+}
+
 # The register bus crosses between clk and csr_clk as between synchronous
 # clocks, but csr_clk's own tree of 154 registers ends some 600 ps ahead of
 # clk's, which waits for the slices' insertion. Buffers at the csr_clk pin
 # delay its whole tree until the two mean latencies at SS agree within one
 # buffer. The mean arrival counts only once the tree is marked as built.
-set ::clock_tree_built 1
 set block     [ord::get_db_block]
 set csr_pin   [$block findBTerm csr_clk]
 set pin_box   [$csr_pin getBBox]
@@ -67,7 +93,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 buffer_bare_ports
-repair_timing -hold -hold_margin $flow::hold_margin -max_buffer_percent $flow::hold_buffer_percent
+with_delay_cells {
+  repair_timing -hold -hold_margin $flow::hold_margin -max_buffer_percent $flow::hold_buffer_percent
+}
 global_connect
 detailed_placement
 check_placement

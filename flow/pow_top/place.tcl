@@ -47,7 +47,10 @@ place_edge_pins [top_pin_edges] clk left [expr {[microns [[[ord::get_db_block] g
 # Timing-driven placement and scan chains
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $density
+# The timing-driven pass buffers and sizes for the ideal clocks on a rough
+# placement, and the tree stage's repair took out 8,133 of its 18,284
+# buffers again. The pass keeps weighting nets by slack and changes no cell.
+global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 foreach channel $channels {
   odb::dbBlockage_destroy $channel
 }

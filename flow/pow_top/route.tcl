@@ -194,8 +194,10 @@ buffer_bare_ports
 # keeps setup slack in hand for the ports, whose budgets sign-off counts
 # from its own mean arrival.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $flow::hold_margin -setup_margin 30.0 \
-  -max_buffer_percent $flow::hold_buffer_percent
+with_delay_cells {
+  repair_timing -hold -hold_margin $flow::hold_margin -setup_margin 30.0 \
+    -max_buffer_percent $flow::hold_buffer_percent
+}
 estimate_parasitics -global_routing
 global_connect
 detailed_placement
@@ -214,7 +216,7 @@ balance_port_registers clk 30.0 $reports/port_registers_clk.rpt $flow::platform/
 # read hold on the paths from the slices' outputs up to 8 ps below this
 # repair at FF, so it keeps 5 ps more hold in hand than the stages before.
 if {[info commands ::flow::repair_routed] ne ""} {
-  ::flow::repair_routed [expr {$flow::hold_margin + 5.0}] $flow::platform/rcx_patterns.rules
+  with_delay_cells {::flow::repair_routed [expr {$flow::hold_margin + 5.0}] $flow::platform/rcx_patterns.rules}
 }
 check_antennas -report_file $reports/antenna.rpt
 

@@ -19,6 +19,9 @@ variable view_corners {SS FF}
 variable slice_views  [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : {}}]
 variable hold_margin  5.0
 
+# Delay at each slice's clock pin, in ps at FF (clock.tcl)
+variable slice_clock_delay 30.0
+
 # Every top flop feeds the next one's scan input through no logic, so hold
 # repair needs more buffers than its default share of the cells allows
 variable hold_buffer_percent 50
@@ -172,4 +175,13 @@ proc finish_level {} {
 proc report_level {reports} {
   read_top_constraints
   report_slice_clocks $reports/slice_clocks.rpt
+}
+
+# Latest rising arrival of a clock at a pin, in ps at one corner
+proc pin_clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 1 $pin]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+    error "no rising clock arrival at [get_full_name $pin]: $text"
+  }
+  return $arrival
 }
