@@ -76,8 +76,16 @@ set_load 5.0 [all_outputs]
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set csr  [at_mean_arrival csr_clk]
+# Flat timing across both levels names the reference registers that it found
+# with the slices as blocks, because read flat the mean would take in the
+# slices' own registers
+if {[info exists ::port_reference]} {
+  set core [list -clock clk     -reference_pin [get_pins [dict get $::port_reference clk]]]
+  set csr  [list -clock csr_clk -reference_pin [get_pins [dict get $::port_reference csr_clk]]]
+} else {
+  set core [at_mean_arrival clk]
+  set csr  [at_mean_arrival csr_clk]
+}
 
 proc port_budget {edge pattern budget} {
   set inputs  [get_ports -quiet -filter "direction == input"  $pattern]

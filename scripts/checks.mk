@@ -153,19 +153,25 @@ FLAT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p
                fakeram_256x64.lef fakeram_256x128.lef)
 FLAT_LIBS_ss := $(SS_LIBS) $(SRAM_LIBS)
 FLAT_LIBS_ff := $(subst _SS_,_FF_,$(SS_LIBS)) $(SRAM_LIBS)
+FLAT_SLICE_LIB_ss := $(SLICE_VIEWS)_SS.lib
+FLAT_SLICE_LIB_ff := $(SLICE_VIEWS)_FF.lib
 FLAT_SCRIPT        ?= scripts/flat_timing.tcl
 FLAT_TOP_NETLIST   ?= $(BUILD)/pow_top/final/pow_top.v
 FLAT_SLICE_NETLIST ?= $(BUILD)/pow_slice/final/pow_slice.v
 FLAT_TOP_SPEF      ?= $(BUILD)/pow_top/final/pow_top.spef
 FLAT_SLICE_SPEF    ?= $(BUILD)/pow_slice/final/pow_slice.spef
 
-# mode, corner, check
+# mode, corner, check, constraints, suffix. The port budgets' reference
+# registers are found first on the top alone, with the slices as blocks.
 define flat_run
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECK=$(3) FLAT_OUT=$(CHECKS)/flat$(5) \
-	FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$(2))" \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
-	FLAT_SDC=$(4) \
+	export FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECK=$(3) FLAT_OUT=$(CHECKS)/flat$(5) \
+	  FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+	  FLAT_SLICE_LEF=$(SLICE_VIEWS).lef FLAT_SLICE_LIB=$(FLAT_SLICE_LIB_$(2)) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	  FLAT_SDC=$(4) FLAT_REFERENCE=$(CHECKS)/flat$(5)_$(1)_$(2).reference && \
+	$(PNR) $(PNR_FLAGS) scripts/port_reference.tcl 2>&1 | tee $(CHECKS)/flat$(5)_$(1)_$(2)_reference.log \
+	  | grep -E '^(port reference|\[ERROR|Error)' && \
 	$(PNR) $(PNR_FLAGS) $(FLAT_SCRIPT) 2>&1 | tee $(CHECKS)/flat$(5)_$(1)_$(2).log | grep -E '^(flat timing|\[ERROR|Error)'
 endef
 

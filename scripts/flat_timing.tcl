@@ -17,7 +17,7 @@ set tag ${mode}_$corner
 # level without wires.
 set inputs [concat $::env(FLAT_LEFS) $::env(FLAT_LIBS) \
   $::env(FLAT_TOP_NETLIST) $::env(FLAT_SLICE_NETLIST) \
-  $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_SPEF) $::env(FLAT_SDC)]
+  $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_SPEF) $::env(FLAT_SDC) $::env(FLAT_REFERENCE)]
 set missing {}
 foreach path $inputs {
   if {![file readable $path]} {
@@ -66,9 +66,14 @@ puts "parasitics: top and [llength $slices] slices ([join $slices { }])"
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The port budgets count from the mean clock arrival, as in the flow once
-# the tree is built. Flat, that mean takes in the slices' registers too, so
-# the ports are reported here but judged by sign-off at the top alone.
+# The port budgets count from the top's own reference registers, found
+# with the slices as blocks (port_reference.tcl)
+set channel [open $::env(FLAT_REFERENCE)]
+set ::port_reference [dict create]
+while {[gets $channel line] >= 0} {
+  dict set ::port_reference {*}$line
+}
+close $channel
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
@@ -102,11 +107,15 @@ if {![llength $paths]} {
 set worst [get_property [lindex $paths 0] slack]
 set ends  [get_full_name [get_property [lindex $paths 0] endpoint]]
 puts [format "flat timing %s: register-to-register %s worst %.1f ps at %s" $tag $name $worst $ends]
-puts [format "flat timing %s: over all paths with ports, %s worst %.1f ps (judged by sign-off)" \
-  $tag $name [worst_slack -$delay]]
+set all_worst [worst_slack -$delay]
+puts [format "flat timing %s: over all paths with ports, %s worst %.1f ps" $tag $name $all_worst]
 
 if {$worst < 0.0} {
   puts "flat timing $tag: FAIL, paths in $out/paths_$tag.txt"
+  exit 1
+}
+if {$all_worst < 0.0} {
+  puts "flat timing $tag: FAIL, port paths in $out/ports_$tag.txt"
   exit 1
 }
 puts "flat timing $tag: PASS"
