@@ -2,6 +2,13 @@
 Wainfleet-POW Integration Notes
 ===============================
 
+pow_top is delivered as a hard block of 304.668 x 984.69 um in ASAP7, with the
+eight pow_slice instances and their 24 SRAMs inside it. It has one supply pair,
+a 900 MHz core clock and a 450 MHz CSR clock. The figures below come from the
+top's layout of commit 6b733bf (runs top_eco_1 and top_signoff_4) and the
+slice's layout signed off in slice_signoff_3, and each figure names the run
+that produced it.
+
 1 Clocks
 ========
 
@@ -10,20 +17,58 @@ clk divided by two outside the block, so each rising edge of csr_clk coincides
 with a rising edge of clk. Which clk edges these are is not fixed by the
 block. The block contains no divider and no synchronizer on data between the
 two clocks, and it times all paths between them as synchronous with aligned
-edges at its pins. Skew between the two pins therefore counts against those
-paths and must be covered in the chip's timing.
+edges at its pins, one clk period in each direction. Skew between the two pins
+therefore counts against those paths and must be covered in the chip's timing.
 
 In shift both clocks run at 100 MHz with coincident rising edges and scan_en
 at 1, so the divider is bypassed in that mode. The slices take clk from the top
 and have no clock of their own.
+
+The port budgets (section 3) count from the mean clock arrival over the top's
+own registers of each clock. The chip's registers that exchange data with the
+block must therefore be clocked as if the block's port registers sat at that
+mean, and the chip's clock tree should treat it as the block's insertion
+delay. The mean arrival from each clock pin, and the largest offset of a port
+register from it, are given below for each corner (top_signoff_4). The limit
+on the offset is 5% of the clock's period.
+
+=======  ==========================  ============  ==============  ==============  ========
+Clock    Corner                      Mean arrival  Port registers  Largest offset  Limit
+=======  ==========================  ============  ==============  ==============  ========
+clk      SS (0.63 V, 100 C)          754.6 ps      1,583           29.8 ps         55.6 ps
+clk      TT (0.70 V, 25 C)           551.4 ps      1,583           24.7 ps         55.6 ps
+clk      FF (0.77 V, 0 C)            436.0 ps      1,583           23.3 ps         55.6 ps
+csr_clk  SS                          775.2 ps      103             1.6 ps          111.1 ps
+csr_clk  TT                          572.4 ps      103             1.1 ps          111.1 ps
+csr_clk  FF                          450.7 ps      103             0.9 ps          111.1 ps
+=======  ==========================  ============  ==============  ==============  ========
+
+The csr_clk registers sit 20.7 ps (SS), 20.9 ps (TT) and 14.7 ps (FF) later
+than the clk registers on average. That offset is inside the block and is
+covered by its own timing, so the two pins must be driven with their rising
+edges aligned. The worst clock slew at a register pin is 32.2 ps at TT
+(top_signoff_4).
 
 2 Resets
 ========
 
 rst_n resets the clk domain and csr_rst_n the csr_clk domain. Both are active
 low, can be asserted and released at any time, and are synchronized inside
-the block. Each must be held for its minimum length, with its clock running,
-as stated in the Wainfleet-POW Specification, section 3.3.
+the block. Each is asserted asynchronously and released through a two-flop
+synchronizer, so no timing is required at the pin with respect to the clocks.
+The constraints bound only the wire from each pin to the first stage of its
+synchronizer, to one period of that synchronizer's clock. Each reset must be
+held for its minimum length, with its clock running, as below (derived in the
+Wainfleet-POW Specification, section 3.3).
+
+=========  ====================  ===========================================
+Reset      Minimum length        Note
+=========  ====================  ===========================================
+rst_n      16 clk cycles         includes 8 cycles for the clusters' own
+                                 reset, which shares rst_n
+csr_rst_n  8 csr_clk cycles      equal to the rst_n minimum, so that one
+                                 pulse meets both
+=========  ====================  ===========================================
 
 The clusters are reset with rst_n. A cluster must complete its own reset
 within the minimum rst_n pulse. After reset it holds no receive credit and
@@ -36,9 +81,56 @@ The AXI4-Lite master should be reset with csr_rst_n, because a response not
 yet taken is lost when csr_rst_n is asserted. The parser and the egress
 receiver need not share rst_n. A descriptor held valid on a parser link across
 the reset is accepted afterwards as a new descriptor, and a descriptor valid on
-an egress link is withdrawn at the reset.
+an egress link is withdrawn at the reset. Both resets are held high in shift.
 
-3 Cluster links
+3 Pins and budgets
+==================
+
+The pins are placed on three edges, as below, in the layout of top_signoff_4.
+Positions are measured along the edge from the die's lower-left corner. The
+north edge has no signal pins.
+
+=====  ==============================  =====  =====  ==========================
+Edge   Ports                           Pins   Layer  Position along the edge
+=====  ==============================  =====  =====  ==========================
+West   clk                             1      M4     491.4 um
+West   rst_n                           1      M4     19.8 um
+West   scan_en                         1      M4     439.7 um
+West   scan_in[15:0]                   16     M4     4.7 to 740.8 um
+West   prs0\_, prs1\_                  260    M4     255.9 to 424.3 um
+East   egr0\_, egr1\_                  260    M4     411.3 to 457.0 um
+East   clu0\_ to clu3\_                732    M4     2.0 to 982.6 um
+East   scan_out[15:0]                  16     M4     176.4 to 757.3 um
+South  csr_clk, csr_rst_n              2      M5     31.6 and 31.7 um
+South  axi\_                           106    M5     2.0 to 41.5 um
+=====  ==============================  =====  =====  ==========================
+
+Every port except the clocks, the resets and scan_en is registered next to
+its pin. In
+func each interface has the budget below, counted from the mean clock arrival
+of section 1, with a minimum of 0 ns. The budget is the time allowed outside
+the block, so the chip's path to an input pin, or from an output pin, must
+fit within it.
+
+================  =======  ============  ============
+Ports             Clock    Input delay   Output delay
+================  =======  ============  ============
+prs0\_, prs1\_    clk      445 ps        445 ps
+egr0\_, egr1\_    clk      500 ps        500 ps
+clu0\_ to clu3\_  clk      610 ps        610 ps
+scan_in,          clk      444 ps (40%)  444 ps (40%)
+scan_out
+axi\_             csr_clk  1,110 ps      1,110 ps
+================  =======  ============  ============
+
+In shift every port has 4.0 ns (40% of the 10 ns period). The budgets assume a
+BUFx4_ASAP7_75t_R driving each input and 5 fF on each output. At sign-off the
+block's side closes with setup +19.6 ps at SS (prs0_desc[18]) and hold +9.9 ps
+at FF (prs0_desc[112]) on input paths, and with setup +117.0 ps at SS
+(clu0_tx_side[18]) and hold +48.8 ps at FF (axi_rdata[27]) on output paths
+(top_signoff_4).
+
+4 Cluster links
 ===============
 
 Each cluster link has a transmit side without back-pressure, so the cluster
@@ -62,7 +154,7 @@ The limits on the average core occupancy and on the cluster's part of the
 receive credit loop, from a credit at its pin to a beat that uses it, are
 derived in the Wainfleet-POW Specification, sections 8.1 and 8.2.
 
-4 Parser and egress links
+5 Parser and egress links
 =========================
 
 The parser links follow AXI4-Stream rules. prs0_ready and prs1_ready are always
@@ -76,33 +168,111 @@ time. Order holds only between descriptors of one flow, which always leave on
 one link. The receiver must not expect order between the two links. Atomic
 descriptors never appear on egress.
 
-5 AXI4-Lite
+6 AXI4-Lite
 ===========
 
 The slave runs on csr_clk and serves one access at a time. Writes need all four
 strobes. The address map and registers are given in the Wainfleet-POW
 Interface, section 7. HASH_SEED may be written only while the block is idle.
 
-6 Power
-=======
+7 Power and bumps
+=================
 
-The block has one supply pair, VDD and VSS. It expects VDD and VSS bumps on
-the 50 um grid given in the Wainfleet-POW Specification, section 5.1, and the
-top's power pins are its M9 straps under these bumps. The IR-drop limit is
-measured from the bumps, so the package and the bumps themselves are outside
-it. A bump array on another grid
-needs the top's grid and IR run to be redone.
+The block has one supply pair, VDD and VSS. It expects the bumps of each rail
+on a 50 um grid, 120 VDD bumps at (25 + 50i, 25 + 50j) um and 114 VSS bumps at
+(50 + 50i, 50 + 50j) um from the die's lower-left corner, with pads of about
+16 um (Wainfleet-POW Specification, section 5.1). The top's power pins are its
+M9 straps, 1.8 um wide and running nearly the full height of the die, 53 on VDD and
+54 on VSS, a VDD and VSS pair every 5.6 um (top_signoff_4). A bump array on
+another grid needs the top's grid and drop analysis to be redone.
 
-The slice's power pins are its M6 straps. The IR results rest on assumed SRAM
-power figures (Wainfleet-POW Specification, section 5.3) and are estimates.
+In the lock storm the block draws 227.1 mW at SS, which is 360 mA at 0.63 V,
+or about 3.0 mA a VDD bump (top_signoff_4, levels, power and ir run). The
+static drop is limited to 3% of the supply on each rail at 1.25 times that
+power, measured from the bumps, so the package and the bumps themselves are
+outside it. The block's own share and its results are given in the
+Wainfleet-POW Specification, sections 5.2 and 5.4.
 
-7 Scan
+8 Scan
 ======
 
 The top has 16 scan chains, scan_in[15:0] on the west edge and scan_out[15:0]
 on the east edge, and one scan_en on the west edge. Shift runs at 100 MHz on
-both clocks with scan_en at 1, and the scan ports have the budgets of the
-Wainfleet-POW Specification, section 6.2. rst_n and csr_rst_n are held high in
-shift. The chain order and lengths are fixed by the flow after placement and
-are read from the netlist. The reset synchronizers and the SRAMs are outside
-the chains. A reset is required after scan before functional use.
+both clocks with scan_en at 1, and rst_n and csr_rst_n held high. A chain may
+pass between clk and csr_clk flip-flops, so the two clocks must have coincident
+rising edges in shift. Clock gates take scan_en on their test enable.
+
+Each chain holds four of the slices' 64 chains and a sixteenth of the top's
+own flip-flops. The chains hold 8,016 to 8,018 flip-flops each (scan shift
+simulation of ``make checks`` on the layout of top_signoff_4), so a full load
+takes 8,018 shift cycles, 80.2 us at 100 MHz. The slice chains hold 1,658 or
+1,659 flip-flops each. The reset synchronizers and the SRAMs are outside the
+chains. The chain order is fixed by the flow after placement and is read from
+the netlist. A reset is required after scan before functional use.
+
+9 Hand-off views
+================
+
+The views below are to be delivered for both levels. The top's LEF and
+Liberty views are not yet written. Every view of one level comes from one
+layout, and the top's views need the slice's views of the same slice
+layout. The target that writes them all is being set up, so the target column
+is to be confirmed.
+
+=============================  ==========================  ==========================  ==========================
+View                           pow_slice                   pow_top                     Target
+=============================  ==========================  ==========================  ==========================
+GDS                            pow_slice.gds               pow_top.gds                 ``make views``
+                                                                                       (to be confirmed)
+LEF abstract                   pow_slice.lef               not yet written             ``make views``
+                                                                                       (to be confirmed)
+Liberty, SS (0.63 V, 100 C)    pow_slice_SS.lib            not yet written             ``make views``
+                                                                                       (to be confirmed)
+Liberty, TT (0.70 V, 25 C)     pow_slice_TT.lib            not yet written             ``make views``
+                                                                                       (to be confirmed)
+Liberty, FF (0.77 V, 0 C)      pow_slice_FF.lib            not yet written             ``make views``
+                                                                                       (to be confirmed)
+Netlist                        pow_slice.v                 pow_top.v                   ``make views``
+                                                                                       (to be confirmed)
+SPEF, SS, TT and FF            pow_slice.spef              pow_top.spef                ``make views``
+extraction                                                                             (to be confirmed)
+SDC, mode func                 constraints/pow_slice.sdc,  constraints/pow_top.sdc,    ``make views``
+                               SIGNOFF_MODE=func           SIGNOFF_MODE=func           (to be confirmed)
+SDC, mode shift                constraints/pow_slice.sdc,  constraints/pow_top.sdc,    ``make views``
+                               SIGNOFF_MODE=shift          SIGNOFF_MODE=shift          (to be confirmed)
+=============================  ==========================  ==========================  ==========================
+
+The SRAMs have no layout in the kit, so both GDS files hold them as empty
+cells named fakeram_256x128 and fakeram_256x64, which must be merged with the
+SRAMs' own layout. The top's GDS takes the slices from the slice's GDS. The
+kit has one set of extraction rules, so a single extraction serves the SS, TT
+and FF corners at both levels (slice_signoff_3, top_signoff_4). The slice's
+timing views are written without the port drivers, one corner per session.
+The slice's LEF gives its M6 supply pins as segments cut between the top's M7
+straps (Wainfleet-POW Specification, section 5.1).
+
+Sign-off ran its DRC deck on sampled windows of the GDS, 614 of the top's
+3,069 (top_signoff_4) and 49 of the slice's 242 (slice_signoff_3), so a DRC
+run over the whole GDS remains to be done. slice_signoff_3 gave SIGNOFF PASS
+on the slice's GDS. On the top's layout, top_signoff_4 passed 28
+checks and failed only levels, which passed with power and IR in that run's
+follow-up once slice_signoff_3 had judged the slice's GDS. No single whole
+sign-off run has yet passed this top.
+
+10 Estimates
+============
+
+The figures below rest on estimates.
+
+- The kit's SRAM views are typical only (0.7 V, 25 C). Timing at SS and FF uses
+  them with a further 10% derate on the SRAM arcs (Wainfleet-POW
+  Specification, section 6.1), so every path through an SRAM is estimated at
+  those corners.
+- The SRAM power is partly assumed. Sign-off adds 3.2 mW for each
+  fakeram_256x128 and 1.8 mW for each fakeram_256x64 to the power that the
+  typical views state, 65.6 mW of the block's 227.1 mW (Wainfleet-POW
+  Specification, section 5.3).
+- The power comes from a simulation without cell delays, so glitch power is
+  left out, and each slice is counted at the power of the slice testbench's
+  own workload run rather than at its activity in the lock storm.
+- The static drops rest on that power, so they are estimates too.

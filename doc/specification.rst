@@ -478,46 +478,69 @@ timing needs them.
 5.1 Structure
 -------------
 
-Each rail is fed from bumps on a 50 um pitch. VDD bumps are at
-(25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the die's
-lower-left corner, which gives 120 VDD bumps (6 columns of 20) and 114 VSS bumps
-(6 columns of 19) on the 304.67 x 984.69 um die. The east column of VSS bumps
-stands at the die's edge, and its pads reach the straps on the die. The layers
-carry the grid as below.
+The block has one supply pair, VDD and VSS, fed from bumps over the top. Each
+rail's bumps stand on a 50 um grid, VDD at (25 + 50i, 25 + 50j) um and VSS at
+(50 + 50i, 50 + 50j) um from the die's lower-left corner. This gives 120 VDD
+bumps (6 columns of 20) and 114 VSS bumps (6 columns of 19) on the
+304.67 x 984.69 um die. The east column of VSS bumps stands at the die's edge,
+and its pads reach the straps on the die. Each 16 um pad covers two or three
+M9 straps of its net, and the top's drop analysis feeds those straps at points
+2 um apart under the pad (2,560 points on VDD and 2,432 on VSS in
+top_signoff_4).
 
-======  ==========  =====  =====================================================================================
-Layer   Direction   Level  Use
-======  ==========  =====  =====================================================================================
-M9      vertical    top    1.8 um straps, a VDD and VSS pair every 5.6 um, power only; two or three straps of a
-                           bump's net lie under its 16 um pad
-M8      horizontal  top    1.8 um straps, a VDD and VSS pair every 10 um, power only; every fifth strap of a net
-                           runs under a row of its bumps
-M7      vertical    top    0.544 um straps, a VDD and VSS pair every 10.8 um over the column and the strips, with
-                           vias to the slices' M6 pins and the top's own M6 straps
-M6      horizontal  both   slice straps (the slice's power pins), top straps in the strips and channels
-M5      vertical    both   straps, and over each SRAM straps across its M4 supply stripes
-M2, M1  horizontal  both   rails under the cell rows
-======  ==========  =====  =====================================================================================
+Every layer of the grid carries one VDD and one VSS strap in each pitch, as
+given below.
 
-M8 and M9 straps are 1.8 um wide because the rules allow no wider metal on
-those layers. Their sheet resistance at sign-off is 0.4 ohm a square, so a
-strap of 1.8 um has 0.22 ohm/um, and the current of a slice (38 mA at 24 mW)
-needs many parallel straps within a few microns of where it enters. The
-slice's LEF gives each M6 supply strap as segments cut half-way between the
-top's M7 straps of its net, so the top's drop analysis draws the slice's
-current where the M7 straps land, as the slice's own grid delivers it. The
-metal of the pins is unchanged.
+========  ==========  =====  ========  =======  ===========================================
+Layer     Direction   Level  Width     Pitch    Extent
+========  ==========  =====  ========  =======  ===========================================
+M9        vertical    top    1.8 um    5.6 um   whole die, power only, the top's power pins
+M8        horizontal  top    1.8 um    10 um    whole die, power only
+M7        vertical    top    0.544 um  10.8 um  whole die, over the slices and the strips
+M6        horizontal  both   0.416 um  8.1 um   slice core (the slice's power pins), top
+                                                strips and channels
+M5        vertical    both   0.216 um  5.4 um   slice core, top strips and channels
+M5        vertical    slice  0.120 um  2.16 um  over each SRAM, across its M4 supply stripes
+M2, M1    horizontal  both   0.018 um  0.54 um  rails along the cell rows
+========  ==========  =====  ========  =======  ===========================================
+
+M8 and M9 straps are 1.8 um wide because the rule deck allows no metal wider
+than 2 um on those layers. Every fifth M8 strap of a net runs under a row of its
+bumps, and a VDD M9 strap is centred on each column of VDD bumps. The top's M5 and M6
+straps repeat the slice's pitches.
+
+Vias join the layers wherever straps of one net cross, as listed below. The
+cut pitches above M6 are set in the floorplan, because the default via arrays
+break the cut spacing of V6 to V8.
+
+===========  ==============================================  ==========
+Layers       Where                                           Cut pitch
+===========  ==============================================  ==========
+M8 to M9     top, whole die                                  0.114 um
+M7 to M8     top, whole die                                  0.078 um
+M6 to M7     top strips and channels, and each slice's M6    0.078 um
+             pins
+M5 to M6     both levels                                     default
+M4 to M5     slice, onto the SRAMs' M4 supply stripes        default
+M2 to M5     both levels, stacked from the rails             default
+M1 to M2     both levels, along the rails                    default
+===========  ==============================================  ==========
+
+A slice is supplied only where the top's M7 straps cross its M6 straps. Over
+each slice the top places 20 M7 straps of each net, which meet the slice's 13
+VDD and 14 VSS M6 straps at 260 VDD and 280 VSS points. The slice's own drop
+analysis is fed at exactly these points, which are computed from the top's
+floorplan. The slice's LEF cuts each M6 supply strap into segments that end
+half-way between the top's M7 straps of its net, so the top's analysis draws
+the slice's current where the M7 straps land, as the slice's own grid
+delivers it. The metal of the pins is unchanged. At its 24.24 mW a slice draws
+38.5 mA at 0.63 V (slice_signoff_3).
 
 The kit's SRAMs carry their M4 supply stripes 96 nm wide, an even multiple of
-M4's minimum width, which rule M4.W.3 forbids; the SRAMs are black boxes in the
-GDS. The via from each M5 strap over an SRAM lands on a pad of the stripe's own
-size, so the slice's finish stage grows every such pad by one 24 nm step to
-120 nm, inside the macro, so that the slice's own metal keeps the rule.
-
-The slice's M5 and M6 pitches are set by the slice's IR run against its share,
-not taken from the kit's default. Over each SRAM the M6 straps leave at least
-85% of the M6 tracks to the west-to-east signals, about 1,100 of the 1,312
-tracks in 84 um.
+M4's minimum width, which rule M4.W.3 forbids, and the SRAMs are black boxes
+in the GDS. The via from each M5 strap over an SRAM lands on a pad of the
+stripe's size, so the slice's flow grows every such pad by one 24 nm step to
+120 nm, inside the macro, and the slice's own metal keeps the rule.
 
 5.2 IR-drop limit
 -----------------
@@ -526,8 +549,8 @@ The static drop on each rail is at most 3% at 1.25 times the peak workload's
 power. Static drop is linear in current, so this is 2.4% at the workload's own
 power, which is what sign-off simulates. The levels' drops add, so the limit is
 shared out as below. The slice's own run is fed at the points where the top's
-M7 straps land on its M6 pins, so the drop along the slice's M6 straps between
-those points falls in the slice's share.
+M7 straps land on its M6 pins (section 5.1), so the drop along the slice's M6
+straps between those points falls in the slice's share.
 
 =========  ================================  =======================  =============  =========
 Level      Fed from                          At the workload's power  At 1.25 times  At 0.63 V
@@ -537,18 +560,132 @@ pow_slice  the top's M7 vias on its M6 pins  0.8%                     1.0%      
 Total                                        2.4%                     3.0%           15.1 mV
 =========  ================================  =======================  =============  =========
 
-5.3 Power of the workload
--------------------------
+The last column gives the share at the workload's power in millivolts.
+
+5.3 Peak workload and power
+---------------------------
 
 The drop is analysed at the SS corner (0.63 V, 100 C) with the activity of the
-peak workload. The peak workload is the lock storm, which brings two
-descriptors a cycle, half on contended atomic flows and half on ordered flows,
-spread evenly over the slices, with random payloads and each SRAM at its full
-access rate. The SRAM models carry no power, so each fakeram_256x128 adds
-3.2 mW and each fakeram_256x64 1.8 mW, which is 8.2 mW for a slice and 65.6 mW
-for the block.
-The IR results are estimates, because these figures are assumed and the SRAM
-models have typical timing only.
+peak workload, the lock storm. It is the lock_storm run of the top testbench
+(``tb/top/pow_top_tb.sv``). Both parser links offer a descriptor in every
+cycle. Half of the descriptors are atomic, on four hot tags in each slice, and
+half are ordered, on eight tags in each slice. The descriptors are dealt to the
+slices in shuffled turns, so each slice receives 0.25 descriptors a cycle.
+Payload bits are random, the clusters serve each descriptor in 1 to 11 cycles
+and the egress links are always ready. After 400 cycles of warm-up the run
+counts 3,000 cycles, in which sign-off requires at least two descriptors a
+cycle. It prints the window's bounds as the figures storm_window_start_ns and
+storm_window_end_ns. At
+the 1.111 ns period these are 462.7 ns and 3,795.7 ns, a window of 3,333 ns
+(top_signoff_4).
+
+``make sim-top`` runs lock_storm on the RTL, with the top's other runs, and
+prints the window, but the testbench writes no activity file. The activity is
+counted by the power check of sign-off, which runs the same testbench run on
+the final netlist (``+test=lock_storm +period_ns=1.111``) and counts the
+toggles between the two printed times. The ``[power]`` table of
+``signoff/pow_top.toml`` selects it, with mode func, workload
+``test=lock_storm``, from_ns ``storm_window_start_ns`` and to_ns
+``storm_window_end_ns``. The check runs within
+``signoff run signoff/pow_top.toml``, or alone with the checks that depend on
+it as ``signoff run signoff/pow_top.toml --only levels,power,ir``.
+
+A slice's power and drop come from the slice testbench's workload run
+(``signoff/pow_slice.toml``, workload ``test=workload``, no window). It offers
+a descriptor in each arrival slot with a probability of one half, which is
+0.25 descriptors a cycle as in the lock storm, half of them atomic on 6 flows
+and half ordered on 16 flows, with services of 4 to 48 cycles. It runs 4,000
+slots and then drains, and its activity is counted over the whole run
+(9,145 ns in slice_signoff_3). The top counts each slice at the power of that
+run, not at the slices' activity in the lock storm.
+
+The kit's SRAM views are typical only. Sign-off counts the power that they
+state and adds an assumed 3.2 mW for each fakeram_256x128 and 1.8 mW for each
+fakeram_256x64 (power.macro_mw in ``signoff/pow_slice.limits.toml``), which is
+8.2 mW for a slice and 65.6 mW for the block. The workload's power at SS is
+made up as below.
+
+=================================================  ========  =============================
+Part                                               Power     Run
+=================================================  ========  =============================
+Top's own cells in the lock-storm window           33.2 mW   top_signoff_4
+(clock 4.7 mW, leakage 1.6 mW)
+One slice in its workload run                      24.24 mW  slice_signoff_3
+Of that, standard cells                            8.30 mW   slice_signoff_3
+Of that, three SRAMs as their views state          7.74 mW   slice_signoff_3
+Of that, assumed SRAM power                        8.2 mW    slice_signoff_3
+Eight slices                                       193.9 mW  top_signoff_4, levels, power
+                                                             and ir run
+Block                                              227.1 mW  top_signoff_4, levels, power
+                                                             and ir run
+=================================================  ========  =============================
+
+The block draws 360 mA at 0.63 V. The power, and every drop derived from it,
+is an estimate, because part of the SRAM power is assumed, the SRAM views are
+typical only, and the activity comes from a simulation without cell delays,
+which leaves glitch power out.
+
+5.4 Static drop
+---------------
+
+The static drop of each level is given below for each rail, at the workload's
+power and at 1.25 times it. The analysis is static, with ideal supplies at the
+feed points, so the drop scales linearly with the current. The column at 1.25
+times is therefore the simulated drop multiplied by 1.25. The sum adds the
+worst point of each level, although the two do not coincide (the top's lies at
+the east edge near y = 517 um among the top's own cells, the slice's at its
+lock-table SRAM), so it bounds the drop seen by a cell inside a slice. All
+drops are estimates (section 5.3).
+
+=========  ====  ==============================  ===============  ===============  ==============
+Level      Rail  Run                             At the           At 1.25 times    Limit at 1.25
+                                                 workload's                        times
+                                                 power
+=========  ====  ==============================  ===============  ===============  ==============
+pow_top    VDD   top_signoff_4, levels, power    0.65% (4.08 mV)  0.81% (5.10 mV)  2.0%
+                 and ir run
+pow_top    VSS   top_signoff_4, levels, power    0.70% (4.43 mV)  0.88% (5.54 mV)  2.0%
+                 and ir run
+pow_slice  VDD   slice_signoff_3                 0.33% (2.06 mV)  0.41% (2.58 mV)  1.0%
+pow_slice  VSS   slice_signoff_3                 0.32% (2.00 mV)  0.40% (2.50 mV)  1.0%
+Sum        VDD                                   0.98% (6.14 mV)  1.22% (7.68 mV)  3.0% (18.9 mV)
+Sum        VSS                                   1.02% (6.43 mV)  1.28% (8.04 mV)  3.0% (18.9 mV)
+=========  ====  ==============================  ===============  ===============  ==============
+
+At 1.25 times the workload's power the larger sum, 1.28% on VSS, leaves
+10.9 mV of the 18.9 mV limit.
+
+5.5 Tracks under the slice's straps
+-----------------------------------
+
+The slice routes on M1 to M6, so its M5 and M6 straps take signal tracks. The
+share below is computed from the widths and pitches in the slice's floorplan
+script and the slice core of 214.92 x 107.46 um (slice_signoff_3). The number
+of straps follows from the pitch, the offset and the core, and matches the
+layout. A strap takes every track whose minimum-width wire would come within
+the 72 nm that the kit requires beside wide metal. On M5 (48 nm tracks, 24 nm
+wires) that is a span of 0.216 + 2 x 0.072 + 0.024 = 0.384 um, or 8 tracks a
+strap. On M6 (64 nm tracks, 32 nm wires) it is 0.416 + 2 x 0.072 + 0.032 =
+0.592 um, or 9.25 tracks, so a strap takes 9 or 10 tracks according to where
+it falls on the track grid (22 straps take 9 and 5 take 10). The metal column
+gives the straps' own width over the core.
+
+=====  ==========  ==============  ==============================  ======  =====  =====
+Layer  Direction   Tracks in core  Straps                          Tracks  Share  Metal
+                                                                   taken
+=====  ==========  ==============  ==============================  ======  =====  =====
+M5     vertical    4,477           80 (40 pairs in 214.92 um)      640     14.3%  8.0%
+M6     horizontal  1,679           27 (14 VSS and 13 VDD in        248     14.8%  10.5%
+                                   107.46 um)
+=====  ==========  ==============  ==============================  ======  =====  =====
+
+West-to-east signals cross the SRAMs on M6. Over each 84 um SRAM 1,113 of the
+1,313 M6 tracks stay free (84.8%), and over the 42 um lock table 565 of 657
+(86.0%). Over the SRAMs the core's M5 straps give way to the SRAM grid's
+0.120 um straps, which take about a quarter of the M5 tracks there (24% over
+the work queue and reorder buffer, 28% over the lock table), counted in the
+same way. The routed
+slice has no router violation with these shares (slice_signoff_3).
 
 6 Timing
 ========
@@ -576,9 +713,15 @@ next to it.
 6.2 Top port budgets
 --------------------
 
-Every top port is registered next to its pin. Budgets count from the mean
-clock arrival at the port registers. The input and output delays are given
-below, with a minimum of 0 ns in each case.
+Every top port is registered next to its pin. Budgets count from the clock
+arrival at one reference register of the top at each corner: the top's own
+register nearest the mean arrival over all of the top's registers, with the
+slices read as blocks. Sign-off reads the top that way, and the chip sees
+the block's ports against the top's tree, not against the slices' own trees
+behind their clock pins. Flat timing across both levels therefore finds the
+reference on the top alone first and keeps it, because read flat the mean
+would take in the slices' registers too. The input and output delays are
+given below, with a minimum of 0 ns in each case.
 
 ================  ============  ============  ============
 Ports             Clock         Input delay   Output delay
@@ -620,11 +763,23 @@ tree balances the slices' internal insertion delay, read from the slice's
 timing views, against its own registers, and flat timing across both levels
 confirms each path.
 
+The slices' trees and the top's scale unlike with the corner. Balanced in
+this way, the slices' output registers launched at FF up to 43 ps before the
+top's dispatch and egress queues captured, and some 8,000 hold buffers made
+up for it at about 4,250 endpoints, while every path into a slice kept at
+least 48 ps of hold at FF and every path out of one 230 ps of setup at SS.
+Each slice's clock pin is therefore delayed by 30 ps at FF, to within half a
+buffer, behind buffers of its own once the tree is built.
+
 6.4 Hold closure at the top
 ---------------------------
 
 The top's flow repairs hold at SS and FF together, with both corners loaded,
-and keeps 5 ps of hold in hand (10 ps after detailed routing). Sign-off times
+and keeps 5 ps of hold in hand (10 ps after detailed routing). Hold repair on
+both levels pads with the kit's delay cells (HB1xp67 to HB4xp67), which the
+flow otherwise keeps out with every weak cell. At the top's inputs, where the
+port registers clock up to 100 ps after the reference register at SS, one
+delay cell took the place of three or four buffers. Sign-off times
 each corner alone: it counts the port budgets from the register nearest that
 corner's mean, and it read some paths into gated registers and into the CSR
 registers up to 33 ps tighter than the flow did (run top_scan_order_1). The
