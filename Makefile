@@ -12,6 +12,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include flow/pow_top/stages.mk
+include flow/views.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl  Slice abstract and one corner's timing view
+# views.tcl  Slice abstract, one corner's timing view and constraints
 # ----------------------------------------------------------------------------
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -25,4 +25,15 @@ write_timing_model -library_name pow_slice_$corner -corner $corner $views/pow_sl
 # from the edges and its M6 supply pins from M7.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/pow_slice_whole.lef
+}
+
+# Constraints of each mode
+# Read as sign-off reads them, with the port drivers and one corner loaded,
+# so that each port budget counts from the register nearest this corner's
+# mean clock arrival on the extracted wires.
+unset ::env(SDC_NO_DRIVERS)
+foreach mode {func shift} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_constraints $::env(SDC_FILE)
+  write_sdc -digits 6 $views/pow_slice_${mode}_$corner.sdc
 }
