@@ -55,19 +55,20 @@ package pow_ref_pkg;
   // ==========================================================================
   // pow_ref_flow
   // ==========================================================================
-  //   State of one key in one slice, owned by pow_ref_slice. A flow is held
-  //   while it has an atomic holder not yet released or an ordered descriptor
-  //   dispatched and not yet seen on egress. While held, the slice must keep
-  //   the flow in one CAM entry, so entry and sequence are exact then.
+  //   State of one key in one slice, owned by pow_ref_slice. At the slice's
+  //   ports the model follows the flow's CAM entry from the lookup that
+  //   allocates it to the write-back that frees it.
 
   class pow_ref_flow;
 
     logic [KEY_W-1:0]  key;
     bit                ordered;
 
-    // Accepted, not yet dispatched
+    // Accepted, not yet dispatched, in arrival order
     logic [DESC_W-1:0] pending[$];
     longint            pending_cycle[$];
+    longint            pending_lookup[$];
+    int                pending_seq[$];
 
     // Atomic holder
     bit                holder;
@@ -77,24 +78,41 @@ package pow_ref_pkg;
     // Ordered descriptors in arrival order
     ref_ordered_t      outstanding[$];
 
-    // Sequence and entry history
-    bit                seen;
-    int                next_seq;
+    // CAM entry
+    bit                in_flight;
     int                entry;
-    bit                ever_lost;
-    longint            lost_cycle;
+    bit                entry_known;
+    longint            start;
+    longint            last_lookup = -1;
+    longint            empty_at = -1;
+    int                next_seq;
 
     function new(logic [KEY_W-1:0] key);
       this.key     = key;
       this.ordered = key[KEY_W-1];
     endfunction
 
+    // Certainly in flight as seen from the block's ports: the release or a
+    // completion has still to reach the slice
     function bit held();
-      return holder || (outstanding.size() != 0);
+      if (holder) return 1;
+      foreach (outstanding[i]) begin
+        if (!outstanding[i].done) return 1;
+      end
+      return 0;
     endfunction
 
     function bit busy();
-      return held() || (pending.size() != 0);
+      return holder || (outstanding.size() != 0) || (pending.size() != 0);
+    endfunction
+
+    // A descriptor of the flow looked up at or before cycle last and not yet
+    // dispatched: a waiter, or a reorder slot not yet on a core
+    function bit looked_up_by(longint last);
+      foreach (pending_lookup[i]) begin
+        if (pending_lookup[i] >= 0 && pending_lookup[i] <= last) return 1;
+      end
+      return 0;
     endfunction
 
   endclass
@@ -103,15 +121,20 @@ package pow_ref_pkg;
   // pow_ref_slice
   // ==========================================================================
   //   new(name)                           one model per slice
-  //   tick()                              call once a slice cycle
+  //   slice_ports                         1 when the bench drives the slice's
+  //                                       own ports, 0 behind the top
+  //   tick()                              once a slice cycle, after the
+  //                                       cycle's events
   //   reset()                             the slice was reset: all in-flight
   //                                       work is gone and rows are invalid
   //   arrival(key, desc)                  in acceptance order
-  //   admit()                             optional: the oldest arrival left
-  //                                       the input buffer (req_credit)
+  //   admit()                             req_credit: the oldest arrival is
+  //                                       looked up in this cycle
+  //   completion_lookup()                 cpl_credit: the oldest completion
+  //                                       was looked up in the cycle before
   //   check_dispatch(desc, entry, seq, slot)
-  //                                       a dsp_ transfer; seq < 0 skips the
-  //                                       sequence check (links carry none)
+  //                                       a dsp_ transfer; seq < 0 where the
+  //                                       ports carry none
   //   lock_release(entry)       -> bit    a lock release sent to the slice;
   //                                       0 if the slice must drop it and set
   //                                       ERROR[0]
@@ -124,22 +147,26 @@ package pow_ref_pkg;
   //   Counters: arrivals, dispatches, releases, completions, egresses (the
   //   accepted ones, as the slice counts them), errors, checks.
   //
-  // Different flows may dispatch and leave in any order. A flow that is not
-  // held may have been retired and reloaded by the slice at any time. Its
-  // sequence then continues, or restarts at 0 when another key of its
-  // lock-table row retired after it and before its lookup; within
-  // row_window cycles of the lookup either value is correct. Retires are
-  // taken to fall within window cycles of the release or egress that left
-  // the flow idle. Without admit() the lookup is taken at the arrival, so a
-  // bench that sees the block's ports only should raise window.
+  // At the slice's ports the bench reports every lookup, and cycle counts
+  // the slice's own cycles, so the model runs the lookup loop in step with
+  // the slice. An arrival hits while its key holds a CAM entry, including
+  // the write-back cycle, where the hit cancels the retire. A miss reads the
+  // lock-table row as every retire decided before its lookup left it. A
+  // release that leaves its flow without a waiter retires it in its own
+  // lookup. Otherwise, in each completion slot, the lowest entry of an
+  // ordered flow whose reorder list emptied before that slot retires. The
+  // row and the entry are written back in the next cycle.
+  //
+  // Behind the top the lookups are hidden and no sequence number is seen.
+  // There an entry is held while a release or a completion of its flow has
+  // still to reach the slice, and a reorder slot until its completion.
 
   class pow_ref_slice;
 
     string  name;
     int     in_flight = 64;
     int     slots     = 256;
-    int     window     = 12;
-    int     row_window = 16;
+    bit     slice_ports = 1;
     longint cycle;
 
     int     errors;
@@ -153,11 +180,33 @@ package pow_ref_pkg;
     pow_ref_flow       flows[logic [KEY_W-1:0]];
     logic [KEY_W-1:0]  pending_keys[logic [DESC_W-1:0]][$];
     logic [KEY_W-1:0]  done_keys[logic [DESC_W-1:0]][$];
+    logic [KEY_W-1:0]  entry_owner[int];
+    longint            entry_free_at[int];
+    logic [KEY_W-1:0]  slot_owner[int];
+
+    // Arrivals and completions not yet looked up
     logic [KEY_W-1:0]  unadmitted[$];
     logic [DESC_W-1:0] unadmitted_desc[$];
-    longint            lookup_cycle[logic [DESC_W-1:0]];
-    logic [KEY_W-1:0]  entry_owner[int];
-    logic [KEY_W-1:0]  slot_owner[int];
+    logic [KEY_W-1:0]  lookup_key[$];
+    logic [DESC_W-1:0] lookup_desc[$];
+    bit                cpl_release[$];
+    bit                cpl_accepted[$];
+    logic [KEY_W-1:0]  cpl_key[$];
+    bit                cpl_looked_up;
+    bit                cpl_looked_release;
+    bit                cpl_looked_accepted;
+    logic [KEY_W-1:0]  cpl_looked_key;
+
+    // Lock table
+    bit                row_valid[256];
+    logic [15:0]       row_tag[256];
+    int                row_seq[256];
+
+    // Retire decided in the last completion slot
+    bit                retiring;
+    pow_ref_flow       retire_flow;
+    int                retire_seq;
+    bit                retire_cancel;
 
     function new(string name = "slice");
       this.name = name;
@@ -170,19 +219,24 @@ package pow_ref_pkg;
       $error("%s model: %s", name, text);
     endfunction
 
-    function void tick();
-      cycle++;
-    endfunction
-
     function void reset();
       flows.delete();
       pending_keys.delete();
       done_keys.delete();
+      entry_owner.delete();
+      entry_free_at.delete();
+      slot_owner.delete();
       unadmitted.delete();
       unadmitted_desc.delete();
-      lookup_cycle.delete();
-      entry_owner.delete();
-      slot_owner.delete();
+      lookup_key.delete();
+      lookup_desc.delete();
+      cpl_release.delete();
+      cpl_accepted.delete();
+      cpl_key.delete();
+      cpl_looked_up = 0;
+      foreach (row_valid[r]) row_valid[r] = 0;
+      retiring    = 0;
+      cycle       = 0;
       arrivals    = 0;
       dispatches  = 0;
       releases    = 0;
@@ -198,6 +252,121 @@ package pow_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Lookup loop, one cycle at a time
+    // ------------------------------------------------------------------------
+    function void tick();
+      if (slice_ports) begin
+        if (cycle % 2 == 0) begin
+          complete_lookup(cycle - 1);
+          decide_retire(cycle - 1);
+          if (retiring) write_row(retire_flow.key, retire_seq);
+          arrival_lookup();
+          if (retiring) finish_retire();
+        end else if (lookup_key.size() != 0) begin
+          fail($sformatf("arrival of flow %h looked up in odd cycle %0d", lookup_key[0], cycle));
+          lookup_key.delete();
+          lookup_desc.delete();
+        end
+      end
+      cycle++;
+    endfunction
+
+    function void complete_lookup(longint slot_cycle);
+      pow_ref_flow f;
+      if (!cpl_looked_up) return;
+      cpl_looked_up = 0;
+      if (!cpl_looked_release || !cpl_looked_accepted) return;
+      f = flow(cpl_looked_key);
+      if (!f.looked_up_by(slot_cycle - 1)) begin
+        retiring      = 1;
+        retire_flow   = f;
+        retire_seq    = f.next_seq;
+        retire_cancel = 0;
+      end
+    endfunction
+
+    function void decide_retire(longint slot_cycle);
+      pow_ref_flow pick;
+      if (retiring) return;
+      foreach (flows[k]) begin
+        pow_ref_flow f = flows[k];
+        if (f.in_flight && f.ordered && f.entry_known && f.empty_at >= 0 && f.empty_at <= slot_cycle &&
+            f.last_lookup < f.empty_at && (pick == null || f.entry < pick.entry)) begin
+          pick = f;
+        end
+      end
+      if (pick != null) begin
+        retiring      = 1;
+        retire_flow   = pick;
+        retire_seq    = pick.next_seq;
+        retire_cancel = 0;
+      end
+    endfunction
+
+    function void write_row(logic [KEY_W-1:0] key, int seq);
+      row_valid[key[ROW_W-1:0]] = 1;
+      row_tag[key[ROW_W-1:0]]   = key[KEY_W-1:ROW_W];
+      row_seq[key[ROW_W-1:0]]   = seq;
+    endfunction
+
+    function void arrival_lookup();
+      pow_ref_flow f;
+      int          seq;
+      int          row;
+      int          index;
+      if (lookup_key.size() == 0) return;
+      if (lookup_key.size() > 1) begin
+        fail($sformatf("%0d arrivals looked up in cycle %0d", lookup_key.size(), cycle));
+      end
+      f = flow(lookup_key[0]);
+      index = -1;
+      foreach (f.pending[i]) begin
+        if (f.pending[i] == lookup_desc[0] && f.pending_lookup[i] < 0) begin
+          index = i;
+          break;
+        end
+      end
+      if (index < 0) begin
+        fail($sformatf("flow %h descriptor %h looked up after its dispatch", f.key, lookup_desc[0]));
+      end else if (index != 0 && f.pending_lookup[index - 1] < 0) begin
+        fail($sformatf("flow %h descriptor %h looked up ahead of an older one", f.key, lookup_desc[0]));
+      end
+      lookup_key.delete();
+      lookup_desc.delete();
+
+      if (f.in_flight) begin
+        seq = f.next_seq;
+        if (retiring && retire_flow == f) retire_cancel = 1;
+      end else begin
+        row = f.key[ROW_W-1:0];
+        seq = (row_valid[row] && row_tag[row] == f.key[KEY_W-1:ROW_W]) ? row_seq[row] : 0;
+        f.in_flight   = 1;
+        f.entry_known = 0;
+        f.start     = cycle;
+        f.empty_at  = -1;
+      end
+      f.next_seq    = (seq + 1) % (1 << SEQ_W);
+      f.last_lookup = cycle;
+      if (index >= 0) begin
+        f.pending_lookup[index] = cycle;
+        f.pending_seq[index]    = seq;
+      end
+    endfunction
+
+    function void finish_retire();
+      pow_ref_flow f = retire_flow;
+      retiring = 0;
+      if (retire_cancel) return;
+      f.in_flight = 0;
+      f.empty_at  = -1;
+      if (f.entry_known) begin
+        if (entry_owner.exists(f.entry) && entry_owner[f.entry] == f.key) entry_owner.delete(f.entry);
+        entry_free_at[f.entry] = cycle;
+      end
+      f.entry_known = 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Arrival
     // ------------------------------------------------------------------------
     function void arrival(logic [KEY_W-1:0] key, logic [DESC_W-1:0] desc);
@@ -208,6 +377,8 @@ package pow_ref_pkg;
       f = flow(key);
       f.pending.push_back(desc);
       f.pending_cycle.push_back(cycle);
+      f.pending_lookup.push_back(-1);
+      f.pending_seq.push_back(-1);
       pending_keys[desc].push_back(key);
       unadmitted.push_back(key);
       unadmitted_desc.push_back(desc);
@@ -219,45 +390,29 @@ package pow_ref_pkg;
         fail("an arrival left the input buffer with none waiting");
         return;
       end
-      void'(unadmitted.pop_front());
-      lookup_cycle[unadmitted_desc.pop_front()] = cycle;
+      lookup_key.push_back(unadmitted.pop_front());
+      lookup_desc.push_back(unadmitted_desc.pop_front());
     endfunction
 
-    // ------------------------------------------------------------------------
-    // Row overwrite by another key of the same lock-table row
-    // ------------------------------------------------------------------------
-    function bit overwrite_possible(pow_ref_flow f, longint lookup);
-      foreach (flows[k]) begin
-        if (k != f.key && k[ROW_W-1:0] == f.key[ROW_W-1:0] && flows[k].ever_lost) begin
-          if ((!f.ever_lost || flows[k].lost_cycle + window > f.lost_cycle) &&
-              flows[k].lost_cycle < lookup + row_window + window) begin
-            return 1;
-          end
-        end
+    function void completion_lookup();
+      if (cpl_release.size() == 0) begin
+        fail("a completion left the completion buffer with none waiting");
+        return;
       end
-      return 0;
+      if (cycle % 2 != 0) begin
+        fail($sformatf("completion looked up in even cycle %0d", cycle - 1));
+      end
+      cpl_looked_up       = 1;
+      cpl_looked_release  = cpl_release.pop_front();
+      cpl_looked_accepted = cpl_accepted.pop_front();
+      cpl_looked_key      = cpl_key.pop_front();
     endfunction
 
-    function bit overwrite_certain(pow_ref_flow f, longint lookup);
-      foreach (flows[k]) begin
-        if (k != f.key && k[ROW_W-1:0] == f.key[ROW_W-1:0] && flows[k].ever_lost) begin
-          if (flows[k].lost_cycle > f.lost_cycle + window &&
-              flows[k].lost_cycle + window + row_window < lookup) begin
-            return 1;
-          end
-        end
-      end
-      return 0;
-    endfunction
-
-    function void lose(pow_ref_flow f);
-      if (!f.held()) begin
-        f.ever_lost  = 1;
-        f.lost_cycle = cycle;
-        if (entry_owner.exists(f.entry) && entry_owner[f.entry] == f.key) begin
-          entry_owner.delete(f.entry);
-        end
-      end
+    function void queue_completion(bit is_release, bit accepted, logic [KEY_W-1:0] key);
+      if (!slice_ports) return;
+      cpl_release.push_back(is_release);
+      cpl_accepted.push_back(accepted);
+      cpl_key.push_back(key);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -267,10 +422,9 @@ package pow_ref_pkg;
       pow_ref_flow      f;
       logic [KEY_W-1:0] key;
       bit               found;
+      int               index;
+      longint           looked;
       int               expect_seq;
-      longint           arrived;
-      bit               zero_ok;
-      bit               cont_ok;
 
       dispatches++;
       checks++;
@@ -289,7 +443,7 @@ package pow_ref_pkg;
           break;
         end
       end
-      arrived = cycle;
+      index = 0;
       if (!found) begin
         key = pending_keys[desc][0];
         pending_keys[desc].delete(0);
@@ -297,68 +451,78 @@ package pow_ref_pkg;
         fail($sformatf("flow %h dispatched %h ahead of the older descriptor %h", key, desc, f.pending[0]));
         foreach (f.pending[i]) begin
           if (f.pending[i] == desc) begin
-            f.pending.delete(i);
-            f.pending_cycle.delete(i);
+            index = i;
             break;
           end
         end
-      end else begin
-        f = flows[key];
-        void'(f.pending.pop_front());
-        arrived = f.pending_cycle.pop_front();
       end
+      f = flows[key];
+      looked     = f.pending_lookup[index];
+      expect_seq = f.pending_seq[index];
+      f.pending.delete(index);
+      f.pending_cycle.delete(index);
+      f.pending_lookup.delete(index);
+      f.pending_seq.delete(index);
       if (pending_keys[desc].size() == 0) begin
         pending_keys.delete(desc);
-      end
-      if (lookup_cycle.exists(desc)) begin
-        arrived = lookup_cycle[desc];
-        lookup_cycle.delete(desc);
       end
 
       // Entry
       if (entry < 0 || entry >= in_flight) begin
         fail($sformatf("flow %h dispatched with entry %0d outside the CAM", key, entry));
       end
-      if (f.held()) begin
-        if (entry != f.entry) begin
-          fail($sformatf("flow %h moved from entry %0d to %0d while in flight", key, f.entry, entry));
+      if (slice_ports) begin
+        if (looked < 0) begin
+          fail($sformatf("flow %h dispatched %h before its lookup", key, desc));
+        end else if (f.entry_known) begin
+          if (entry != f.entry) begin
+            fail($sformatf("flow %h moved from entry %0d to %0d while in flight", key, f.entry, entry));
+          end
+        end else begin
+          if (entry_owner.exists(entry) && entry_owner[entry] != key) begin
+            fail($sformatf("flow %h looked up in cycle %0d took entry %0d, which flow %h still holds", key,
+                           f.start, entry, entry_owner[entry]));
+          end else if (entry_free_at.exists(entry) && entry_free_at[entry] >= f.start - 1) begin
+            fail($sformatf("flow %h looked up in cycle %0d took entry %0d, written back only in cycle %0d", key,
+                           f.start, entry, entry_free_at[entry]));
+          end
+          f.entry       = entry;
+          f.entry_known = 1;
+          entry_owner[entry] = key;
         end
       end else begin
-        if (entry_owner.exists(entry) && entry_owner[entry] != key) begin
-          fail($sformatf("flow %h dispatched with entry %0d, which flow %h still holds", key, entry, entry_owner[entry]));
+        if (f.held()) begin
+          if (entry != f.entry) begin
+            fail($sformatf("flow %h moved from entry %0d to %0d while in flight", key, f.entry, entry));
+          end
+        end else begin
+          if (entry_owner.exists(entry) && entry_owner[entry] != key && flows[entry_owner[entry]].held()) begin
+            fail($sformatf("flow %h dispatched with entry %0d, which flow %h still holds", key, entry, entry_owner[entry]));
+          end
+          if (f.entry_known && entry_owner.exists(f.entry) && entry_owner[f.entry] == key) begin
+            entry_owner.delete(f.entry);
+          end
+          f.entry       = entry;
+          f.entry_known = 1;
+          entry_owner[entry] = key;
         end
-        f.entry = entry;
-        entry_owner[entry] = key;
       end
 
       // Sequence
       if (seq >= 0) begin
-        if (f.held()) begin
-          expect_seq = f.next_seq;
-          if (seq != expect_seq) begin
-            fail($sformatf("flow %h descriptor %h seq %0d, expected %0d", key, desc, seq, expect_seq));
-          end
-        end else if (!f.seen) begin
-          if (seq != 0) begin
-            fail($sformatf("fresh flow %h descriptor %h seq %0d, expected 0", key, desc, seq));
-          end
-        end else begin
-          zero_ok = overwrite_possible(f, arrived);
-          cont_ok = !overwrite_certain(f, arrived);
-          if (!((cont_ok && seq == f.next_seq) || (zero_ok && seq == 0))) begin
-            fail($sformatf("flow %h descriptor %h seq %0d, expected %s", key, desc, seq,
-                           cont_ok ? (zero_ok ? $sformatf("%0d or 0", f.next_seq) : $sformatf("%0d", f.next_seq))
-                                   : "0"));
-          end
+        if (looked < 0) begin
+          fail($sformatf("flow %h descriptor %h seq %0d with no lookup seen", key, desc, seq));
+        end else if (seq != expect_seq) begin
+          fail($sformatf("flow %h descriptor %h looked up in cycle %0d seq %0d, expected %0d", key, desc, looked,
+                         seq, expect_seq));
         end
-        f.next_seq = (seq + 1) % (1 << SEQ_W);
-      end else begin
-        f.next_seq = (f.next_seq + 1) % (1 << SEQ_W);
       end
-      f.seen = 1;
 
       // Holder or reorder slot
       if (!f.ordered) begin
+        if (slot != 0) begin
+          fail($sformatf("atomic flow %h dispatched %h with slot %0d", key, desc, slot));
+        end
         if (f.holder) begin
           fail($sformatf("atomic flow %h granted %h while %h still holds the lock", key, desc, f.holder_desc));
         end
@@ -389,25 +553,29 @@ package pow_ref_pkg;
     function bit lock_release(int entry);
       pow_ref_flow f;
       if (!entry_owner.exists(entry)) begin
+        queue_completion(1, 0, '0);
         return 0;
       end
       f = flows[entry_owner[entry]];
       if (f.ordered || !f.holder || f.holder_entry != entry) begin
+        queue_completion(1, 0, f.key);
         return 0;
       end
       f.holder = 0;
       releases++;
-      lose(f);
+      queue_completion(1, 1, f.key);
       return 1;
     endfunction
 
     function bit completion(int entry, int slot, logic [DESC_W-1:0] desc);
       pow_ref_flow f;
       if (!entry_owner.exists(entry)) begin
+        queue_completion(0, 0, '0);
         return 0;
       end
       f = flows[entry_owner[entry]];
       if (!f.ordered) begin
+        queue_completion(0, 0, f.key);
         return 0;
       end
       foreach (f.outstanding[i]) begin
@@ -416,9 +584,14 @@ package pow_ref_pkg;
           f.outstanding[i].content = desc;
           done_keys[desc].push_back(f.key);
           completions++;
+          if (!slice_ports && slot_owner.exists(slot) && slot_owner[slot] == f.key) begin
+            slot_owner.delete(slot);
+          end
+          queue_completion(0, 1, f.key);
           return 1;
         end
       end
+      queue_completion(0, 0, f.key);
       return 0;
     endfunction
 
@@ -474,7 +647,11 @@ package pow_ref_pkg;
       if (slot_owner.exists(rec.slot) && slot_owner[rec.slot] == key) begin
         slot_owner.delete(rec.slot);
       end
-      lose(f);
+
+      // The slice read the slot two cycles before egr_valid
+      if (slice_ports && f.outstanding.size() == 0 && !f.looked_up_by(cycle - 2)) begin
+        f.empty_at = cycle - 1;
+      end
     endfunction
 
     // ------------------------------------------------------------------------

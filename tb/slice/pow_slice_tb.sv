@@ -443,6 +443,7 @@ module pow_slice_tb;
       check(req_credits <= REQ_CREDITS, "req_credit returned beyond the buffer");
     end
     if (cpl_credit === 1'b1) begin
+      model.completion_lookup();
       cpl_credits++;
       cpl_credit_count++;
       check(cpl_credits <= CPL_CREDITS, "cpl_credit returned beyond the buffer");

@@ -253,6 +253,7 @@ module pow_top_tb;
   function automatic void fail(string text);
     errors++;
     $display("BENCH FAIL [%0s] cycle %0d: %0s", test_name, cycle, text);
+    $error("%0s", text);
     if (errors >= 20) begin
       $display("BENCH FAIL too many errors");
       $finish;
@@ -287,15 +288,13 @@ module pow_top_tb;
   int                last_ordered [SLICES];
   int                next_serial;
 
-  // Sideband entries and slots live from dispatch to the returned beat.
-  // The model gets a fixed entry for each flow and a slot for each
-  // descriptor instead, because a slice may retire a flow and reuse its
-  // entry and slot before the top's egress queue has sent its last
-  // descriptor, which the model would take for a conflict.
+  // Dispatch order of each slice while the ready-list test logs it
+  bit                ready_log_on;
+  int                ready_log [SLICES][$];
+
+  // Sideband entries and slots live from dispatch to the returned beat
   int                flow_live  [int];
   int                flow_entry [int];
-  int                model_entry [int];
-  int                model_entries;
   int                entry_flow [SLICES][128];
   int                entry_live [SLICES][128];
   bit                slot_live  [SLICES][256];
@@ -404,8 +403,6 @@ module pow_top_tb;
     flow_live.delete();
     flow_open.delete();
     flow_entry.delete();
-    model_entry.delete();
-    model_entries = 0;
     for (int s = 0; s < SLICES; s++) begin
       for (int e = 0; e < 128; e++) begin
         entry_flow[s][e] = -1;
@@ -596,14 +593,6 @@ module pow_top_tb;
     last_progress = cycle;
   endfunction
 
-  function automatic int model_entry_of(int fid);
-    if (!model_entry.exists(fid)) begin
-      model_entry[fid] = model_entries;
-      model_entries++;
-    end
-    return model_entry[fid];
-  endfunction
-
   function automatic void sideband_up(int serial, int s, int entry, int slot);
     int fid = (s << 24) | item_key[serial];
     if (!flow_live.exists(fid)) flow_live[fid] = 0;
@@ -673,7 +662,8 @@ module pow_top_tb;
       end
       last_ordered[s] = item_order[serial];
     end
-    model[item_slice[serial]].check_dispatch(d, model_entry_of((item_slice[serial] << 24) | item_key[serial]), -1, serial);
+    model[item_slice[serial]].check_dispatch(d, entry, -1, slot);
+    if (ready_log_on) ready_log[item_slice[serial]].push_back(serial);
     item_state[serial] = ST_DSP;
     sideband_up(serial, item_slice[serial], entry, slot);
     service = d[32] ? rnd_range(svc_ordered_min, svc_ordered_max) : rnd_range(svc_atomic_min, svc_atomic_max);
@@ -702,26 +692,26 @@ module pow_top_tb;
     case (b.ev)
       EV_RELEASE: begin
         sideband_down(serial, s, entry, slot);
-        if (!model[s].lock_release(model_entry_of((s << 24) | item_key[serial]))) begin
+        if (!model[s].lock_release(entry)) begin
           fail($sformatf("model refuses the release of descriptor %0d (slice %0d entry %0d)", serial, s, entry));
         end
         finish_item(serial);
       end
       EV_CPL_LAST: begin
         sideband_down(serial, s, entry, slot);
-        if (!model[s].completion(model_entry_of((s << 24) | item_key[serial]), serial, item_done[serial])) begin
+        if (!model[s].completion(entry, slot, item_done[serial])) begin
           fail($sformatf("model refuses the completion of descriptor %0d (slice %0d entry %0d slot %0d)",
                          serial, s, entry, slot));
         end
         item_state[serial] = ST_RET;
       end
       EV_BAD_REL: begin
-        if (model[s].lock_release(-1)) begin
+        if (model[s].lock_release(entry)) begin
           fail($sformatf("bench error: injected release to slice %0d entry %0d has a holder", s, entry));
         end
       end
       EV_BAD_CPL: begin
-        if (model[s].completion(-1, slot, {b.data, b.data})) begin
+        if (model[s].completion(entry, slot, {b.data, b.data})) begin
           fail($sformatf("bench error: injected completion to slice %0d entry %0d is outstanding", s, entry));
         end
       end
@@ -1800,7 +1790,163 @@ module pow_top_tb;
     for (int t = 0; t < SLICES; t++) begin
       expect_read(slice_addr(t, W_CAM), CAM_ENTRIES << 16, 32'h007F007F, OKAY, $sformatf("slice %0d CAM peak", t));
     end
+    check_ready_order();
     check_idle_registers();
+  endtask
+
+  // ==========================================================================
+  // Ready-list order of every slice behind a full dispatch queue
+  // ==========================================================================
+  function automatic int unsigned flow_tag(int s, bit kind, ref bit taken [int]);
+    int unsigned tag;
+    logic [26:0] route;
+    for (int guard = 0; guard < 100000; guard++) begin
+      tag   = rnd();
+      route = spec_route(tag, kind, cur_seed);
+      if (int'(route[26:24]) == s && !taken.exists(int'(route))) begin
+        taken[int'(route)] = 1'b1;
+        return tag;
+      end
+    end
+    fail($sformatf("bench: no free tag for slice %0d", s));
+    return 0;
+  endfunction
+
+  // One descriptor of the given flow in every slice
+  task automatic offer_each(int unsigned tags [SLICES], bit kind, output int serials [SLICES]);
+    int first;
+    logic [26:0] route;
+    for (int t = 0; t < SLICES; t++) begin
+      pool[0][t].delete();
+      pool[1][t].delete();
+      pool[kind][t].push_back(tags[t]);
+      serials[t] = -1;
+    end
+    set_traffic(GEN_STORM, SLICES, kind ? 100 : 0, 0, 100, 0, 0, 0);
+    first = next_serial;
+    run_until_generated(200);
+    for (int n = first; n < next_serial; n++) begin
+      route = spec_route(item_desc[n][31:0], item_desc[n][32], cur_seed);
+      serials[int'(route[26:24])] = n;
+    end
+    for (int t = 0; t < SLICES; t++) begin
+      if (serials[t] < 0) fail($sformatf("bench: no descriptor offered to slice %0d", t));
+    end
+  endtask
+
+  task automatic release_core(int serials [SLICES]);
+    int c;
+    int k;
+    for (int t = 0; t < SLICES; t++) begin
+      if (on_core(serials[t], c, k)) core_end[c][k] = cycle;
+      else fail($sformatf("bench: holder %0d of slice %0d is not on a core", serials[t], t));
+    end
+  endtask
+
+  // Every slice gets two held atomic flows A and B with a waiter each, and
+  // ordered fillers P that take its four dispatch credits while the clusters
+  // are off. X1, the waiter of A, a free atomic Y, the waiter of B, X2 and a
+  // free atomic Z then become ready in that order, 80 cycles apart, and a
+  // free atomic W arrives once the clusters are back on. Each slice must dispatch them in
+  // that order after its fillers.
+  localparam int READY_GAP = 80;
+
+  task automatic check_ready_order();
+    bit          taken [int];
+    int unsigned tag_a [SLICES];
+    int unsigned tag_b [SLICES];
+    int unsigned tag_p [SLICES];
+    int unsigned tag_x [SLICES];
+    int unsigned tag_y [SLICES];
+    int unsigned tag_z [SLICES];
+    int unsigned tag_w [SLICES];
+    int          a1 [SLICES];
+    int          b1 [SLICES];
+    int          a2 [SLICES];
+    int          b2 [SLICES];
+    int          one [SLICES];
+    int          expect_order [SLICES][$];
+    int          n;
+    bit          all_in;
+
+    for (int t = 0; t < SLICES; t++) begin
+      tag_a[t] = flow_tag(t, 1'b0, taken);
+      tag_b[t] = flow_tag(t, 1'b0, taken);
+      tag_y[t] = flow_tag(t, 1'b0, taken);
+      tag_z[t] = flow_tag(t, 1'b0, taken);
+      tag_p[t] = flow_tag(t, 1'b1, taken);
+      tag_x[t] = flow_tag(t, 1'b1, taken);
+      tag_w[t] = flow_tag(t, 1'b0, taken);
+    end
+
+    // Holders on cores, waiters behind them
+    set_service(100000, 100000, 1, 3);
+    offer_each(tag_a, 1'b0, a1);
+    offer_each(tag_b, 1'b0, b1);
+    n = 0;
+    all_in = 1'b0;
+    while (n < 300 && !all_in) begin
+      @(posedge clk);
+      n++;
+      all_in = 1'b1;
+      for (int t = 0; t < SLICES; t++) if (item_state[a1[t]] != ST_DSP || item_state[b1[t]] != ST_DSP) all_in = 1'b0;
+    end
+    if (!all_in) fail("bench: the holders of the ready-list test did not reach their cores");
+    set_service(1, 3, 1, 3);
+    offer_each(tag_a, 1'b0, a2);
+    offer_each(tag_b, 1'b0, b2);
+    wait_cycles(40);
+
+    // Fillers take every dispatch credit
+    for (int t = 0; t < SLICES; t++) begin
+      ready_log[t].delete();
+      expect_order[t].delete();
+    end
+    ready_log_on = 1'b1;
+    clusters_off();
+    repeat (DSP_CREDITS) begin
+      offer_each(tag_p, 1'b1, one);
+      for (int t = 0; t < SLICES; t++) expect_order[t].push_back(one[t]);
+    end
+    wait_cycles(READY_GAP);
+
+    // The ready list fills in a known order
+    offer_each(tag_x, 1'b1, one);
+    for (int t = 0; t < SLICES; t++) expect_order[t].push_back(one[t]);
+    wait_cycles(READY_GAP);
+    release_core(a1);
+    for (int t = 0; t < SLICES; t++) expect_order[t].push_back(a2[t]);
+    wait_cycles(READY_GAP);
+    offer_each(tag_y, 1'b0, one);
+    for (int t = 0; t < SLICES; t++) expect_order[t].push_back(one[t]);
+    wait_cycles(READY_GAP);
+    release_core(b1);
+    for (int t = 0; t < SLICES; t++) expect_order[t].push_back(b2[t]);
+    wait_cycles(READY_GAP);
+    offer_each(tag_x, 1'b1, one);
+    for (int t = 0; t < SLICES; t++) expect_order[t].push_back(one[t]);
+    wait_cycles(READY_GAP);
+    offer_each(tag_z, 1'b0, one);
+    for (int t = 0; t < SLICES; t++) expect_order[t].push_back(one[t]);
+    wait_cycles(READY_GAP);
+    for (int t = 0; t < SLICES; t++) begin
+      if (ready_log[t].size() != 0) fail($sformatf("slice %0d dispatched %0d descriptors with every cluster off", t, ready_log[t].size()));
+    end
+
+    // Returned credits serve the ready list ahead of a new arrival
+    clusters_on();
+    offer_each(tag_w, 1'b0, one);
+    for (int t = 0; t < SLICES; t++) expect_order[t].push_back(one[t]);
+    drain(3000);
+    ready_log_on = 1'b0;
+
+    for (int t = 0; t < SLICES; t++) begin
+      if (ready_log[t] != expect_order[t]) begin
+        fail($sformatf("slice %0d dispatched %p, expected the ready-list order %p", t,
+                       ready_log[t], expect_order[t]));
+      end
+    end
+    $display("full_tables: ready-list order checked in %0d slices, %0d descriptors each", SLICES, expect_order[0].size());
   endtask
 
   // ==========================================================================
@@ -2498,8 +2644,9 @@ module pow_top_tb;
 
     foreach (model[s]) begin
       model[s] = new($sformatf("slice%0d", s));
-      model[s].in_flight = MAX_ITEMS;
-      model[s].slots     = MAX_ITEMS;
+      model[s].in_flight   = CAM_ENTRIES;
+      model[s].slots       = 256;
+      model[s].slice_ports = 1'b0;
     end
     for (int n = 0; n < MAX_ITEMS; n++) item_state[n] = ST_NEW;
     next_serial    = 0;
@@ -2533,6 +2680,7 @@ module pow_top_tb;
     axi_req_taken  = 1'b0;
     axi_resp_cycle = -1;
     core_reset_at  = 0;
+    ready_log_on   = 1'b0;
     for (int c = 0; c < CLUSTERS; c++) begin
       for (int i = 0; i < CORES_PER_CLUSTER; i++) cores_used[c][i] = 1'b0;
     end
