@@ -37,6 +37,11 @@ slice_route_1          pow_slice  1c1a4b7     sign-off           0 (+50)   0    
 slice_signoff_1        pow_slice  e51a78b     SIGNOFF PASS       0 (+60)   0         +11.1     none      0      12,885
 slice_signoff_2        pow_slice  357dc02     SIGNOFF PASS       0 (+64)   0         +11.1     none      0      12,885
 slice_signoff_3        pow_slice  1cfa100     SIGNOFF PASS       0 (+64)   0         +11.1     none      0      12,885
+repro_1                both       3a6f1cf     rebuild            --        --        --        --        --     --
+top_buffers_1          pow_top    c0056c6     routing            0 (+15)   0         +13.2     none      0      203,908
+slice_signoff_4        pow_slice  c0056c6     SIGNOFF PASS       0 (+55)   0         +11.5     none      0      12,834
+top_slack_5            pow_top    c0056c6     sign-off timing    0 (+35)   0         +1.9      none      0      203,908
+mutants_4              both       5e612ff     function           --        --        --        --        --     --
 =====================  =========  ==========  =================  ========  ========  ========  ========  =====  ===========
 
 The records are in this folder under the run's name. A positive WNS is shown

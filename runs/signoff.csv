@@ -1,18 +1,18 @@
 name,figure,value
 pow_slice,bench_free_lock_latency_cycles,6
 pow_slice,bench_saturated_descriptors_per_cycle,0.5
-pow_slice,cell_area_um2,9374.23
+pow_slice,cell_area_um2,9243.44
 pow_slice,core_area_um2,23095.3
 pow_slice,die_area_um2,23796.3
 pow_slice,excepted_endpoints,0
 pow_slice,exceptions,1
-pow_slice,hold_slack_ns,0.011107
+pow_slice,hold_slack_ns,0.011548
 pow_slice,period_ns,1.111
-pow_slice,power_mw,24.2383
-pow_slice,setup_slack_ns,0.064304
+pow_slice,power_mw,24.1557
+pow_slice,setup_slack_ns,0.054706
 pow_slice,synth_cells,39461
 pow_slice,timed_endpoints,56294
-pow_slice,wire_length_um,452595
+pow_slice,wire_length_um,456084
 pow_top,bench_cycles,5695
 pow_top,bench_descriptors_per_cycle,2
 pow_top,bench_storm_window_end_ns,3795.7
