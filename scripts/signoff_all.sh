@@ -24,15 +24,32 @@ step() {
   fi
 }
 
-# Cores for each sign-off run; SIGNOFF_RECORD=1 writes the figures to
-# runs/signoff.csv as well
+# Cores for each sign-off run. SIGNOFF_SLICE and SIGNOFF_TOP choose each
+# level's kind of run: empty for a plain run, "record" to write its figures to
+# runs/signoff.csv, "release" for the release bars (nothing open, figures
+# compared with runs/signoff.csv). SIGNOFF_RECORD=1 records both levels.
 jobs=${SIGNOFF_JOBS:-8}
-record=()
-[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+slice_kind=${SIGNOFF_SLICE:-}
+top_kind=${SIGNOFF_TOP:-}
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  slice_kind=${slice_kind:-record}
+  top_kind=${top_kind:-record}
+fi
+
+kind_flag() {
+  case $1 in
+    "") ;;
+    record) echo --record ;;
+    release) echo --release ;;
+    *) echo "signoff_all.sh: unknown kind of run '$1'" >&2; exit 2 ;;
+  esac
+}
+slice_flag=$(kind_flag "$slice_kind") || exit 2
+top_flag=$(kind_flag "$top_kind") || exit 2
 
 # Only SIGNOFF PASS signs a level off; OPEN and FAIL both count as a miss here
 signed_off() {
-  signoff run "${record[@]}" "$@"
+  signoff run "$@"
   local out=${*: -1}
   grep -Eq '"verdict": *"PASS"' "$out/report.json"
 }
@@ -41,7 +58,7 @@ signed_off() {
 # reads the slice's results, so it runs beside the top's layout on 6 cores;
 # the top's sign-off runs alone.
 step slice_layout make gds-slice views-slice check-ir-sources pow_slice-final-image
-step slice_signoff signed_off signoff/pow_slice.toml -j 6 --out build/signoff/pow_slice \
+step slice_signoff signed_off signoff/pow_slice.toml $slice_flag -j 6 --out build/signoff/pow_slice \
   >"$log_dir/slice_signoff.step" 2>&1 &
 slice_pid=$!
 step top_layout make gds-top check-bump-sources pow_top-final-image
@@ -53,7 +70,7 @@ if [ "$slice_status" -eq 0 ] && grep -q '^== slice_signoff: passed' "$log_dir/sl
 else
   failed=$((failed + 1))
 fi
-step top_signoff signed_off signoff/pow_top.toml -j "$jobs" --out build/signoff/pow_top
+step top_signoff signed_off signoff/pow_top.toml $top_flag -j "$jobs" --out build/signoff/pow_top
 
 # The project's own checks
 step floorplan make check-floorplan
