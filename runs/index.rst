@@ -42,6 +42,7 @@ top_buffers_1          pow_top    c0056c6     routing            0 (+15)   0    
 slice_signoff_4        pow_slice  c0056c6     SIGNOFF PASS       0 (+55)   0         +11.5     none      0      12,834
 top_slack_5            pow_top    c0056c6     sign-off timing    0 (+35)   0         +1.9      none      0      203,908
 mutants_4              both       5e612ff     function           --        --        --        --        --     --
+views_1                pow_top    05f9b69     views, timing      --        --        --        --        --     --
 =====================  =========  ==========  =================  ========  ========  ========  ========  =====  ===========
 
 The records are in this folder under the run's name. A positive WNS is shown
