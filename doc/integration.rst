@@ -213,51 +213,51 @@ the netlist. A reset is required after scan before functional use.
 9 Hand-off views
 ================
 
-The views below are to be delivered for both levels. The top's LEF and
-Liberty views are not yet written. Every view of one level comes from one
-layout, and the top's views need the slice's views of the same slice
-layout. The target that writes them all is being set up, so the target column
-is to be confirmed.
+``make views`` writes the views of both levels from their finished layouts,
+into build/pow_slice/views and build/pow_top/views. Every view of one level
+comes from one layout, and the top's views are written with the slice's views
+of the same slice layout. Each Liberty view is written in a session of its
+own corner, from constraints without port drivers.
 
-=============================  ==========================  ==========================  ==========================
-View                           pow_slice                   pow_top                     Target
-=============================  ==========================  ==========================  ==========================
-GDS                            pow_slice.gds               pow_top.gds                 ``make views``
-                                                                                       (to be confirmed)
-LEF abstract                   pow_slice.lef               not yet written             ``make views``
-                                                                                       (to be confirmed)
-Liberty, SS (0.63 V, 100 C)    pow_slice_SS.lib            not yet written             ``make views``
-                                                                                       (to be confirmed)
-Liberty, TT (0.70 V, 25 C)     pow_slice_TT.lib            not yet written             ``make views``
-                                                                                       (to be confirmed)
-Liberty, FF (0.77 V, 0 C)      pow_slice_FF.lib            not yet written             ``make views``
-                                                                                       (to be confirmed)
-Netlist                        pow_slice.v                 pow_top.v                   ``make views``
-                                                                                       (to be confirmed)
-SPEF, SS, TT and FF            pow_slice.spef              pow_top.spef                ``make views``
-extraction                                                                             (to be confirmed)
-SDC, mode func                 constraints/pow_slice.sdc,  constraints/pow_top.sdc,    ``make views``
-                               SIGNOFF_MODE=func           SIGNOFF_MODE=func           (to be confirmed)
-SDC, mode shift                constraints/pow_slice.sdc,  constraints/pow_top.sdc,    ``make views``
-                               SIGNOFF_MODE=shift          SIGNOFF_MODE=shift          (to be confirmed)
-=============================  ==========================  ==========================  ==========================
+=============================  ==============================  ==============================
+View                           pow_slice                       pow_top
+=============================  ==============================  ==============================
+GDS                            pow_slice.gds                   pow_top.gds
+LEF abstract                   pow_slice.lef                   pow_top.lef
+Liberty, SS (0.63 V, 100 C)    pow_slice_SS.lib                pow_top_SS.lib
+Liberty, TT (0.70 V, 25 C)     pow_slice_TT.lib                pow_top_TT.lib
+Liberty, FF (0.77 V, 0 C)      pow_slice_FF.lib                pow_top_FF.lib
+Netlist                        pow_slice.v                     pow_top.v
+SPEF, every corner             pow_slice.spef                  pow_top.spef
+SDC, mode func                 pow_slice_func_{SS,TT,FF}.sdc   pow_top_func_{SS,TT,FF}.sdc
+SDC, mode shift                pow_slice_shift_{SS,TT,FF}.sdc  pow_top_shift_{SS,TT,FF}.sdc
+=============================  ==============================  ==============================
+
+The top's LEF gives its M9 bump straps as the VDD and VSS pins and leaves M9
+open above the die for the bumps. The slice's LEF gives its M6 supply pins as
+segments cut between the top's M7 straps (Wainfleet-POW Specification,
+section 5.1).
+
+The top's Liberty views were timed alone against sign-off's timing of the
+same layout at eleven port arcs (run views_1). Output arcs and the csr_clk
+input agree within 6.9 ps. The clk inputs read 9 to 15 ps less setup slack
+at SS and about 10 ps more hold slack at FF and TT than sign-off, because
+the views carry the flow's own extraction, which holds 5.7% more wire
+capacitance than sign-off's and moves the clock tree's arrival. Timed on the
+delivered SPEF, input hold at FF reads -0.9 ps at clu0_rx_data[52], where
+sign-off gives +2.5 ps. Sign-off's figures are the ones that the block is
+signed off to, and chip timing with the delivered SPEF should expect this
+difference at the clk inputs.
 
 The SRAMs have no layout in the kit, so both GDS files hold them as empty
 cells named fakeram_256x128 and fakeram_256x64, which must be merged with the
 SRAMs' own layout. The top's GDS takes the slices from the slice's GDS. The
 kit has one set of extraction rules, so a single extraction serves the SS, TT
-and FF corners at both levels (slice_signoff_3, top_signoff_4). The slice's
-timing views are written without the port drivers, one corner per session.
-The slice's LEF gives its M6 supply pins as segments cut between the top's M7
-straps (Wainfleet-POW Specification, section 5.1).
+and FF corners at both levels.
 
-Sign-off ran its DRC deck on sampled windows of the GDS, 614 of the top's
-3,069 (top_signoff_4) and 49 of the slice's 242 (slice_signoff_3), so a DRC
-run over the whole GDS remains to be done. slice_signoff_3 gave SIGNOFF PASS
-on the slice's GDS. On the top's layout, top_signoff_4 passed 28
-checks and failed only levels, which passed with power and IR in that run's
-follow-up once slice_signoff_3 had judged the slice's GDS. No single whole
-sign-off run has yet passed this top.
+Sign-off runs its DRC deck on sampled windows of the GDS, @DRCWINDOWS@, so a
+DRC run over the whole GDS remains to be done. Both levels gave SIGNOFF PASS
+in run signoff_all_2 (commit 05f9b69).
 
 10 Estimates
 ============

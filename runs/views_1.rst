@@ -82,8 +82,14 @@ the slice's views, and the views' own SDC files, whose reference registers
 differ from sign-off's (clk at SS counts from a register of
 u_ingress.g_slice[7] there, from u_ingress.hold_desc[0][46] in sign-off).
 Sign-off's per-endpoint tables keep only each endpoint's worst path, so a
-port's slack at SS and TT could be worse than the table shows where its
-worst endpoint's worst path starts elsewhere, though for prs0_desc[18],
+port's slack at SS and TT could be worse than the table shows where its worst
+endpoint's worst path starts elsewhere, though for prs0_desc[18],
 prs1_desc[10] and clu0_rx_data[52] at TT the layout timed on sign-off's SPEF
-gave the same figures within 0.1 ps. Why the router's extraction and
-sign-off's differ in capacitance was not traced.
+gave the same figures within 0.1 ps. The extraction was repeated afterwards in
+the router's session on the flow's final database with sign-off's own settings
+(the same rules, the same cut resistances, with and without its process
+corner). Each gave the flow's SPEF again, 318.6 pF and 1,366,207 resistors,
+where sign-off's holds 301.5 pF and 897,210 resistors from its own extraction
+of a database read from the DEF. The difference lies between the two
+extractors, not in the settings, and which of them is closer to the layout was
+not judged.
