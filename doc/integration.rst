@@ -255,7 +255,7 @@ SRAMs' own layout. The top's GDS takes the slices from the slice's GDS. The
 kit has one set of extraction rules, so a single extraction serves the SS, TT
 and FF corners at both levels.
 
-Sign-off runs its DRC deck on sampled windows of the GDS, @DRCWINDOWS@, so a
+Sign-off runs its DRC deck on sampled windows of the GDS (49 of the slice's 242 in signoff_all_2), so a
 DRC run over the whole GDS remains to be done. Both levels gave SIGNOFF PASS
 in run signoff_all_2 (commit 05f9b69).
 

@@ -88,8 +88,8 @@ prs1_desc[10] and clu0_rx_data[52] at TT the layout timed on sign-off's SPEF
 gave the same figures within 0.1 ps. The extraction was repeated afterwards in
 the router's session on the flow's final database with sign-off's own settings
 (the same rules, the same cut resistances, with and without its process
-corner). Each gave the flow's SPEF again, 318.6 pF and 1,366,207 resistors,
-where sign-off's holds 301.5 pF and 897,210 resistors from its own extraction
-of a database read from the DEF. The difference lies between the two
-extractors, not in the settings, and which of them is closer to the layout was
-not judged.
+corner). Both gave one SPEF of 318.6 pF and 1,366,207 resistors, as the flow's
+(318.6 pF, 1,366,213 resistors), where sign-off's holds 301.5 pF and 897,210
+resistors from its own extraction of a database read from the DEF. The
+difference lies between the two extractors, not in the settings, and which of
+them is closer to the layout was not judged.
