@@ -43,6 +43,8 @@ slice_signoff_4        pow_slice  c0056c6     SIGNOFF PASS       0 (+55)   0    
 top_slack_5            pow_top    c0056c6     sign-off timing    0 (+35)   0         +1.9      none      0      203,908
 mutants_4              both       5e612ff     function           --        --        --        --        --     --
 views_1                pow_top    05f9b69     views, timing      --        --        --        --        --     --
+signoff_all_2          both       05f9b69     SIGNOFF PASS both  0 (+35)   0         +1.9      none      0      203,908
+review_1               both       05f9b69     function           --        --        --        --        --     --
 =====================  =========  ==========  =================  ========  ========  ========  ========  =====  ===========
 
 The records are in this folder under the run's name. A positive WNS is shown
