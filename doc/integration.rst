@@ -5,9 +5,8 @@ Wainfleet-POW Integration Notes
 pow_top is delivered as a hard block of 304.668 x 984.69 um in ASAP7, with the
 eight pow_slice instances and their 24 SRAMs inside it. It has one supply pair,
 a 900 MHz core clock and a 450 MHz CSR clock. The figures below come from the
-top's layout of commit 6b733bf (runs top_eco_1 and top_signoff_4) and the
-slice's layout signed off in slice_signoff_3, and each figure names the run
-that produced it.
+layouts that ``make signoff`` signed off at commit 05f9b69 (run
+signoff_all_2), unless a figure names another run.
 
 1 Clocks
 ========
@@ -24,30 +23,31 @@ In shift both clocks run at 100 MHz with coincident rising edges and scan_en
 at 1, so the divider is bypassed in that mode. The slices take clk from the top
 and have no clock of their own.
 
-The port budgets (section 3) count from the mean clock arrival over the top's
-own registers of each clock. The chip's registers that exchange data with the
-block must therefore be clocked as if the block's port registers sat at that
-mean, and the chip's clock tree should treat it as the block's insertion
-delay. The mean arrival from each clock pin, and the largest offset of a port
-register from it, are given below for each corner (top_signoff_4). The limit
-on the offset is 5% of the clock's period.
+The port budgets (section 3) count from the clock arrival at a reference
+register of the top's own, the one nearest the mean arrival over the top's
+registers with the slices read as blocks (Wainfleet-POW Specification,
+section 6.2). The chip's registers that exchange data with the block must
+therefore be clocked as if the block's port registers sat at that mean, and
+the chip's clock tree should treat it as the block's insertion delay. The
+mean arrival over the port registers of each clock, and the largest offset of
+one from it, are given below for each corner (signoff_all_2). The limit on the
+offset is 5% of the clock's period.
 
 =======  ==========================  ============  ==============  ==============  ========
 Clock    Corner                      Mean arrival  Port registers  Largest offset  Limit
 =======  ==========================  ============  ==============  ==============  ========
-clk      SS (0.63 V, 100 C)          754.6 ps      1,583           29.8 ps         55.6 ps
-clk      TT (0.70 V, 25 C)           551.4 ps      1,583           24.7 ps         55.6 ps
-clk      FF (0.77 V, 0 C)            436.0 ps      1,583           23.3 ps         55.6 ps
-csr_clk  SS                          775.2 ps      103             1.6 ps          111.1 ps
-csr_clk  TT                          572.4 ps      103             1.1 ps          111.1 ps
-csr_clk  FF                          450.7 ps      103             0.9 ps          111.1 ps
+clk      SS (0.63 V, 100 C)          694.8 ps      1,584           27.2 ps         55.6 ps
+clk      TT (0.70 V, 25 C)           511.0 ps      1,584           22.6 ps         55.6 ps
+clk      FF (0.77 V, 0 C)            407.3 ps      1,584           19.1 ps         55.6 ps
+csr_clk  SS                          701.9 ps      103             1.9 ps          111.1 ps
+csr_clk  TT                          517.8 ps      103             1.4 ps          111.1 ps
+csr_clk  FF                          407.6 ps      103             1.5 ps          111.1 ps
 =======  ==========================  ============  ==============  ==============  ========
 
-The csr_clk registers sit 20.7 ps (SS), 20.9 ps (TT) and 14.7 ps (FF) later
-than the clk registers on average. That offset is inside the block and is
-covered by its own timing, so the two pins must be driven with their rising
-edges aligned. The worst clock slew at a register pin is 32.2 ps at TT
-(top_signoff_4).
+The csr_clk port registers sit within 7.1 ps of the clk port registers' mean
+at every corner. That offset is inside the block and is covered by its own
+timing, so the two pins must be driven with their rising edges aligned. The
+worst clock slew at a register pin is 34.9 ps at TT (signoff_all_2).
 
 2 Resets
 ========
@@ -86,7 +86,7 @@ an egress link is withdrawn at the reset. Both resets are held high in shift.
 3 Pins and budgets
 ==================
 
-The pins are placed on three edges, as below, in the layout of top_signoff_4.
+The pins are placed on three edges, as below, in the layout of signoff_all_2.
 Positions are measured along the edge from the die's lower-left corner. The
 north edge has no signal pins.
 
@@ -94,15 +94,15 @@ north edge has no signal pins.
 Edge   Ports                           Pins   Layer  Position along the edge
 =====  ==============================  =====  =====  ==========================
 West   clk                             1      M4     491.4 um
-West   rst_n                           1      M4     19.8 um
-West   scan_en                         1      M4     439.7 um
-West   scan_in[15:0]                   16     M4     4.7 to 740.8 um
-West   prs0\_, prs1\_                  260    M4     255.9 to 424.3 um
-East   egr0\_, egr1\_                  260    M4     411.3 to 457.0 um
+West   rst_n                           1      M4     71.5 um
+West   scan_en                         1      M4     486.0 um
+West   scan_in[15:0]                   16     M4     2.0 to 728.5 um
+West   prs0\_, prs1\_                  260    M4     257.3 to 424.3 um
+East   egr0\_, egr1\_                  260    M4     408.4 to 457.6 um
 East   clu0\_ to clu3\_                732    M4     2.0 to 982.6 um
-East   scan_out[15:0]                  16     M4     176.4 to 757.3 um
-South  csr_clk, csr_rst_n              2      M5     31.6 and 31.7 um
-South  axi\_                           106    M5     2.0 to 41.5 um
+East   scan_out[15:0]                  16     M4     180.5 to 822.2 um
+South  csr_clk, csr_rst_n              2      M5     31.9 and 34.1 um
+South  axi\_                           106    M5     2.0 to 42.1 um
 =====  ==============================  =====  =====  ==========================
 
 Every port except the clocks, the resets and scan_en is registered next to
@@ -125,10 +125,10 @@ axi\_             csr_clk  1,110 ps      1,110 ps
 
 In shift every port has 4.0 ns (40% of the 10 ns period). The budgets assume a
 BUFx4_ASAP7_75t_R driving each input and 5 fF on each output. At sign-off the
-block's side closes with setup +19.6 ps at SS (prs0_desc[18]) and hold +9.9 ps
-at FF (prs0_desc[112]) on input paths, and with setup +117.0 ps at SS
-(clu0_tx_side[18]) and hold +48.8 ps at FF (axi_rdata[27]) on output paths
-(top_signoff_4).
+block's side closes with setup +34.6 ps at SS (prs0_desc[18]) and hold +1.9 ps
+at FF (prs1_valid) on input paths, and with setup +249.7 ps at SS
+(clu0_rx_credit) and hold +47.3 ps at FF (axi_wready) on output paths
+(signoff_all_2).
 
 4 Cluster links
 ===============
@@ -183,11 +183,11 @@ on a 50 um grid, 120 VDD bumps at (25 + 50i, 25 + 50j) um and 114 VSS bumps at
 (50 + 50i, 50 + 50j) um from the die's lower-left corner, with pads of about
 16 um (Wainfleet-POW Specification, section 5.1). The top's power pins are its
 M9 straps, 1.8 um wide and running nearly the full height of the die, 53 on VDD and
-54 on VSS, a VDD and VSS pair every 5.6 um (top_signoff_4). A bump array on
+54 on VSS, a VDD and VSS pair every 5.6 um (signoff_all_2). A bump array on
 another grid needs the top's grid and drop analysis to be redone.
 
-In the lock storm the block draws 227.1 mW at SS, which is 360 mA at 0.63 V,
-or about 3.0 mA a VDD bump (top_signoff_4, levels, power and ir run). The
+In the lock storm the block draws 221.6 mW at SS, which is 352 mA at 0.63 V,
+or about 2.9 mA a VDD bump (signoff_all_2). The
 static drop is limited to 3% of the supply on each rail at 1.25 times that
 power, measured from the bumps, so the package and the bumps themselves are
 outside it. The block's own share and its results are given in the
@@ -204,7 +204,7 @@ rising edges in shift. Clock gates take scan_en on their test enable.
 
 Each chain holds four of the slices' 64 chains and a sixteenth of the top's
 own flip-flops. The chains hold 8,016 to 8,018 flip-flops each (scan shift
-simulation of ``make checks`` on the layout of top_signoff_4), so a full load
+simulation of ``make checks`` in signoff_all_2), so a full load
 takes 8,018 shift cycles, 80.2 us at 100 MHz. The slice chains hold 1,658 or
 1,659 flip-flops each. The reset synchronizers and the SRAMs are outside the
 chains. The chain order is fixed by the flow after placement and is read from
@@ -255,9 +255,10 @@ SRAMs' own layout. The top's GDS takes the slices from the slice's GDS. The
 kit has one set of extraction rules, so a single extraction serves the SS, TT
 and FF corners at both levels.
 
-Sign-off runs its DRC deck on sampled windows of the GDS (49 of the slice's 242 in signoff_all_2), so a
-DRC run over the whole GDS remains to be done. Both levels gave SIGNOFF PASS
-in run signoff_all_2 (commit 05f9b69).
+Sign-off runs its DRC deck on sampled windows of the GDS, 614 of the top's
+3,069 and 49 of the slice's 242 (signoff_all_2), so a DRC run over the whole
+GDS remains to be done. Both levels gave SIGNOFF PASS in run signoff_all_2
+(commit 05f9b69).
 
 10 Estimates
 ============
@@ -270,7 +271,7 @@ The figures below rest on estimates.
   those corners.
 - The SRAM power is partly assumed. Sign-off adds 3.2 mW for each
   fakeram_256x128 and 1.8 mW for each fakeram_256x64 to the power that the
-  typical views state, 65.6 mW of the block's 227.1 mW (Wainfleet-POW
+  typical views state, 65.6 mW of the block's 221.6 mW (Wainfleet-POW
   Specification, section 5.3).
 - The power comes from a simulation without cell delays, so glitch power is
   left out, and each slice is counted at the power of the slice testbench's

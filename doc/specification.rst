@@ -486,7 +486,7 @@ bumps (6 columns of 20) and 114 VSS bumps (6 columns of 19) on the
 and its pads reach the straps on the die. Each 16 um pad covers two or three
 M9 straps of its net, and the top's drop analysis feeds those straps at points
 2 um apart under the pad (2,560 points on VDD and 2,432 on VSS in
-top_signoff_4).
+signoff_all_2).
 
 Every layer of the grid carries one VDD and one VSS strap in each pitch, as
 given below.
@@ -533,8 +533,8 @@ analysis is fed at exactly these points, which are computed from the top's
 floorplan. The slice's LEF cuts each M6 supply strap into segments that end
 half-way between the top's M7 straps of its net, so the top's analysis draws
 the slice's current where the M7 straps land, as the slice's own grid
-delivers it. The metal of the pins is unchanged. At its 24.24 mW a slice draws
-38.5 mA at 0.63 V (slice_signoff_3).
+delivers it. The metal of the pins is unchanged. At its 24.16 mW a slice draws
+38.3 mA at 0.63 V (signoff_all_2).
 
 The kit's SRAMs carry their M4 supply stripes 96 nm wide, an even multiple of
 M4's minimum width, which rule M4.W.3 forbids, and the SRAMs are black boxes
@@ -577,7 +577,7 @@ counts 3,000 cycles, in which sign-off requires at least two descriptors a
 cycle. It prints the window's bounds as the figures storm_window_start_ns and
 storm_window_end_ns. At
 the 1.111 ns period these are 462.7 ns and 3,795.7 ns, a window of 3,333 ns
-(top_signoff_4).
+(signoff_all_2).
 
 ``make sim-top`` runs lock_storm on the RTL, with the top's other runs, and
 prints the window, but the testbench writes no activity file. The activity is
@@ -608,19 +608,17 @@ made up as below.
 =================================================  ========  =============================
 Part                                               Power     Run
 =================================================  ========  =============================
-Top's own cells in the lock-storm window           33.2 mW   top_signoff_4
-(clock 4.7 mW, leakage 1.6 mW)
-One slice in its workload run                      24.24 mW  slice_signoff_3
-Of that, standard cells                            8.30 mW   slice_signoff_3
-Of that, three SRAMs as their views state          7.74 mW   slice_signoff_3
-Of that, assumed SRAM power                        8.2 mW    slice_signoff_3
-Eight slices                                       193.9 mW  top_signoff_4, levels, power
-                                                             and ir run
-Block                                              227.1 mW  top_signoff_4, levels, power
-                                                             and ir run
+Top's own cells in the lock-storm window           28.35 mW  signoff_all_2
+(leakage 0.82 mW)
+One slice in its workload run                      24.16 mW  signoff_all_2
+Of that, standard cells                            8.22 mW   signoff_all_2
+Of that, three SRAMs as their views state          7.74 mW   signoff_all_2
+Of that, assumed SRAM power                        8.2 mW    signoff_all_2
+Eight slices                                       193.3 mW  signoff_all_2
+Block                                              221.6 mW  signoff_all_2
 =================================================  ========  =============================
 
-The block draws 360 mA at 0.63 V. The power, and every drop derived from it,
+The block draws 352 mA at 0.63 V. The power, and every drop derived from it,
 is an estimate, because part of the SRAM power is assumed, the SRAM views are
 typical only, and the activity comes from a simulation without cell delays,
 which leaves glitch power out.
@@ -633,27 +631,26 @@ power and at 1.25 times it. The analysis is static, with ideal supplies at the
 feed points, so the drop scales linearly with the current. The column at 1.25
 times is therefore the simulated drop multiplied by 1.25. The sum adds the
 worst point of each level, although the two do not coincide (the top's lies at
-the east edge near y = 517 um among the top's own cells, the slice's at its
-lock-table SRAM), so it bounds the drop seen by a cell inside a slice. All
-drops are estimates (section 5.3).
+the clock root buffer in the west strip, at (39.8, 476.0) um, the slice's at
+its lock-table SRAM), so it bounds the drop seen by a cell inside a slice. All
+drops are estimates (section 5.3). The maps of this run are
+``runs/img/top_ir_vdd_signoff_all_2.png`` and the like for each level and rail.
 
-=========  ====  ==============================  ===============  ===============  ==============
-Level      Rail  Run                             At the           At 1.25 times    Limit at 1.25
-                                                 workload's                        times
-                                                 power
-=========  ====  ==============================  ===============  ===============  ==============
-pow_top    VDD   top_signoff_4, levels, power    0.65% (4.08 mV)  0.81% (5.10 mV)  2.0%
-                 and ir run
-pow_top    VSS   top_signoff_4, levels, power    0.70% (4.43 mV)  0.88% (5.54 mV)  2.0%
-                 and ir run
-pow_slice  VDD   slice_signoff_3                 0.33% (2.06 mV)  0.41% (2.58 mV)  1.0%
-pow_slice  VSS   slice_signoff_3                 0.32% (2.00 mV)  0.40% (2.50 mV)  1.0%
-Sum        VDD                                   0.98% (6.14 mV)  1.22% (7.68 mV)  3.0% (18.9 mV)
-Sum        VSS                                   1.02% (6.43 mV)  1.28% (8.04 mV)  3.0% (18.9 mV)
-=========  ====  ==============================  ===============  ===============  ==============
+=========  ====  ==============  ===============  ===============  ==============
+Level      Rail  Run             At the           At 1.25 times    Limit at 1.25
+                                 workload's                        times
+                                 power
+=========  ====  ==============  ===============  ===============  ==============
+pow_top    VDD   signoff_all_2   0.50% (3.12 mV)  0.62% (3.90 mV)  2.0%
+pow_top    VSS   signoff_all_2   0.76% (4.77 mV)  0.95% (5.96 mV)  2.0%
+pow_slice  VDD   signoff_all_2   0.33% (2.06 mV)  0.41% (2.58 mV)  1.0%
+pow_slice  VSS   signoff_all_2   0.32% (2.00 mV)  0.40% (2.50 mV)  1.0%
+Sum        VDD                   0.82% (5.18 mV)  1.03% (6.48 mV)  3.0% (18.9 mV)
+Sum        VSS                   1.07% (6.77 mV)  1.34% (8.46 mV)  3.0% (18.9 mV)
+=========  ====  ==============  ===============  ===============  ==============
 
-At 1.25 times the workload's power the larger sum, 1.28% on VSS, leaves
-10.9 mV of the 18.9 mV limit.
+At 1.25 times the workload's power the larger sum, 1.34% on VSS, leaves
+10.4 mV of the 18.9 mV limit.
 
 5.5 Tracks under the slice's straps
 -----------------------------------
