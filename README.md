@@ -68,10 +68,12 @@ Closed at 05f9b69 and recorded since:
 - `make ci` passed from a clean clone with an empty HOME at 05f9b69 (12 of 12
   steps, 14 minutes 49 seconds).
 
-Release 1.0 is not yet declared. The slice's sign-off in signoff_all_2 was
-a release run and passed; the top's release run (`signoff run
-signoff/pow_top.toml --release`) has not yet finished at a commit that
-carries the top's recorded figures. `signoff/pending` is empty.
+Release 1.0 is commit dba0373: the layouts that signoff_all_2 signed off at
+05f9b69, with the top's recorded figures. The top's release run
+(`signoff run signoff/pow_top.toml --release`, top_release_1) gave SIGNOFF
+PASS at dba0373, and the slice's release run was its run in signoff_all_2 at
+05f9b69; the two commits differ only in records and documents.
+`signoff/pending` is empty. The items below stay open in release 1.0.
 
 Open items:
 
