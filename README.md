@@ -72,7 +72,8 @@ Release 1.0 is commit dba0373: the layouts that signoff_all_2 signed off at
 05f9b69, with the top's recorded figures. The top's release run
 (`signoff run signoff/pow_top.toml --release`, top_release_1) gave SIGNOFF
 PASS at dba0373, and the slice's release run was its run in signoff_all_2 at
-05f9b69; the two commits differ only in records and documents.
+05f9b69; the two commits differ only in records, documents and the script
+that compares the top's views with sign-off (views_1).
 `signoff/pending` is empty. The items below stay open in release 1.0.
 
 Open items:
