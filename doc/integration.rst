@@ -25,13 +25,13 @@ and have no clock of their own.
 
 The port budgets (section 3) count from the clock arrival at a reference
 register of the top's own, the one nearest the mean arrival over the top's
-registers with the slices read as blocks (Wainfleet-POW Specification,
-section 6.2). The chip's registers that exchange data with the block must
-therefore be clocked as if the block's port registers sat at that mean, and
-the chip's clock tree should treat it as the block's insertion delay. The
-mean arrival over the port registers of each clock, and the largest offset of
-one from it, are given below for each corner (signoff_all_2). The limit on the
-offset is 5% of the clock's period.
+registers with the slices read as blocks (Wainfleet-POW Specification, section
+6.2). The chip's registers that exchange data with the block must therefore be
+clocked as if the block's port registers sat at the reference register's
+arrival, and the chip's clock tree should treat it as the block's insertion
+delay. The mean arrival over the port registers of each clock, and the largest
+offset of one from it, are given below for each corner (signoff_all_2). The
+limit on the offset is 5% of the clock's period.
 
 =======  ==========================  ============  ==============  ==============  ========
 Clock    Corner                      Mean arrival  Port registers  Largest offset  Limit
@@ -105,12 +105,11 @@ South  csr_clk, csr_rst_n              2      M5     31.9 and 34.1 um
 South  axi\_                           106    M5     2.0 to 42.1 um
 =====  ==============================  =====  =====  ==========================
 
-Every port except the clocks, the resets and scan_en is registered next to
-its pin. In
-func each interface has the budget below, counted from the mean clock arrival
-of section 1, with a minimum of 0 ns. The budget is the time allowed outside
-the block, so the chip's path to an input pin, or from an output pin, must
-fit within it.
+Every port except the clocks, the resets and scan_en is registered next to its
+pin. In func each interface has the budget below, counted from the reference
+register's clock arrival of section 1, with a minimum of 0 ns. The budget is
+the time allowed outside the block, so the chip's path to an input pin, or
+from an output pin, must fit within it.
 
 ================  =======  ============  ============
 Ports             Clock    Input delay   Output delay
