@@ -12,6 +12,10 @@ SIM_RUN   ?= $(POPPY) sim
 PNR       ?= $(LAYPNR)
 PNR_HOOKS ?= tools/pnr_hooks.tcl
 
+# The hand-off parasitics come from OpenROAD's extractor, as sign-off's do.
+# Its session runs on one thread, as sign-off's does.
+EXTRACTOR ?= openroad -no_init -threads 1 -exit
+
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
