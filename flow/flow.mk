@@ -39,10 +39,11 @@ pow_top_LIBS      := $(BUILD)/pow_slice/abstract/pow_slice_ss.lib
 # A stage reruns when the checksum of its inputs changes, not their dates.
 # The stamp is rewritten only when its content differs. Paths in the build
 # folder are written from its root, so that a stamp holds for any BUILD.
+# The last line names the tool, by default the router and its threads.
 define stamp_recipe
 	@mkdir -p $(@D)
 	@{ sha256sum $(sort $(1)) | sed 's|  $(BUILD)/|  BUILD/|'; \
-	   echo "pnr $(PNR) threads $(PNR_THREADS) platform $(PLATFORM_DIR)"; } > $@.new
+	   echo "$(if $(2),$(2),pnr $(PNR) threads $(PNR_THREADS)) platform $(PLATFORM_DIR)"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -139,6 +140,35 @@ $(SLICE_FINAL).odb: $(BUILD)/pow_slice/final/inputs.sha256
 $(SLICE_FINAL).def $(SLICE_FINAL).v $(SLICE_FINAL).spef: $(SLICE_FINAL).odb
 	@test -s $@
 
+# Parasitics for the views and the flat timing, from a database read from
+# the final DEF, as sign-off extracts them. The router's own SPEF of the
+# finish stage holds 6 to 9% more wire capacitance. The kit's rules hold one
+# model, so one SPEF serves every timing corner. A rules file with more
+# models would need a SPEF of each.
+RC_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
+SLICE_SPEF := $(BUILD)/pow_slice/extract/pow_slice.spef
+
+# block, LEFs beyond the kit's
+define extract_stage
+$(BUILD)/$(1)/extract/inputs.sha256: FORCE $(BUILD)/$(1)/final/$(1).def $(RC_RULES) $(2)
+	$$(call stamp_recipe,$(FLOW_DIR)/lib/stage.tcl $(FLOW_DIR)/extract.tcl $(BUILD)/$(1)/final/$(1).def \
+	  $(RC_RULES) $(2),extractor $(EXTRACTOR))
+
+$(BUILD)/$(1)/extract/$(1).spef: $(BUILD)/$(1)/extract/inputs.sha256
+	@models=$$$$(grep -c '^DensityModel ' $(RC_RULES)); test "$$$$models" -eq 1 || \
+	  { echo "$(RC_RULES): $$$$models extraction models, where the views have one SPEF"; exit 1; }
+	@rm -f $$@
+	cd $$(@D) && PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(abspath $(2))" RC_RULES=$(RC_RULES) \
+	  EXTRACT_DEF=$(abspath $(BUILD)/$(1)/final/$(1).def) EXTRACT_SPEF=$(1).spef \
+	  $(EXTRACTOR) $(abspath $(FLOW_DIR)/extract.tcl) 2>&1 | tee extract.log
+	@test -s $$@
+
+.PHONY: $(1)-extract
+$(1)-extract: $(BUILD)/$(1)/extract/$(1).spef
+endef
+
+$(eval $(call extract_stage,pow_slice,))
+
 # GDS by merging the DEF with the cells' layouts. The SRAMs have no layout
 # and stay black boxes.
 KLAYOUT   ?= klayout
@@ -153,10 +183,10 @@ $(SLICE_FINAL).gds: $(SLICE_FINAL).def $(FLOW_DIR)/lib/stream_gds.py
 	  -rd gds="$(ASAP7_GDS)" -rd empty='fakeram_.*' -rd cuts="V1 V2 V3 V4 V5" 2>&1 | tee stream_gds.log || (rm -f $(abspath $@); exit 1)
 	@test -s $@
 
-# Each corner's timing view in a session of its own; the SS session also
-# writes the abstract
-$(SLICE_VIEWS)_%.lib: $(SLICE_FINAL).odb $(SLICE_FINAL).spef $(FLOW_DIR)/pow_slice/views.tcl $(pow_slice_SDC)
-	$(call run_stage,pow_slice,views,views_$*,VIEW_CORNER=$*)
+# Each corner's timing view in a session of its own, on the extracted
+# parasitics. The SS session also writes the abstract.
+$(SLICE_VIEWS)_%.lib: $(SLICE_FINAL).odb $(SLICE_SPEF) $(FLOW_DIR)/pow_slice/views.tcl $(pow_slice_SDC)
+	$(call run_stage,pow_slice,views,views_$*,VIEW_CORNER=$* VIEW_SPEF=$(abspath $(SLICE_SPEF)))
 
 $(SLICE_VIEWS)_whole.lef: $(SLICE_VIEWS)_SS.lib
 	@test -s $@

@@ -5,35 +5,20 @@
 TOP_VIEWS  := $(BUILD)/pow_top/views/pow_top
 VIEW_MODES := func shift
 
-# The kit's extraction rules hold one model, so one SPEF serves every
-# timing corner. A rules file with more models would need a SPEF of each.
-RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
-
 # ----------------------------------------------------------------------------
-# Copies of the finished layout
+# Copies of the finished layout and its parasitics
 # ----------------------------------------------------------------------------
 
-# block, file suffix
-define final_copy
-$(BUILD)/$(1)/views/$(1).$(2): $(BUILD)/$(1)/final/$(1).$(2)
+# block, file suffix, stage
+define view_copy
+$(BUILD)/$(1)/views/$(1).$(2): $(BUILD)/$(1)/$(3)/$(1).$(2)
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	cp $$< $$@
 endef
 
-$(foreach block,pow_slice pow_top,$(foreach suffix,gds v,$(eval $(call final_copy,$(block),$(suffix)))))
-
-# block
-define final_spef
-$(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/final/$(1).spef $(RC_RULES)
-	@models=$$$$(grep -c '^DensityModel ' $(RC_RULES)); test "$$$$models" -eq 1 || \
-	  { echo "$(RC_RULES): $$$$models extraction models, where the views have one SPEF"; exit 1; }
-	@mkdir -p $$(@D)
-	@rm -f $$@
-	cp $$< $$@
-endef
-
-$(foreach block,pow_slice pow_top,$(eval $(call final_spef,$(block))))
+$(foreach block,pow_slice pow_top,$(foreach suffix,gds v,$(eval $(call view_copy,$(block),$(suffix),final))))
+$(foreach block,pow_slice pow_top,$(eval $(call view_copy,$(block),spef,extract)))
 
 # ----------------------------------------------------------------------------
 # Slice constraints
@@ -55,9 +40,10 @@ TOP_SRAM_LIBS := $(foreach ram,fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/li
 
 $(TOP_VIEWS)_%.lib: private pow_top_LEFS = $(TOP_VIEW_LEFS)
 $(TOP_VIEWS)_%.lib: private pow_top_LIBS = $(SLICE_VIEWS)_$*.lib $(TOP_SRAM_LIBS)
-$(TOP_VIEWS)_%.lib: $(TOP_FINAL).odb $(TOP_FINAL).spef $(SLICE_VIEWS)_%.lib $(TOP_VIEW_LEFS) \
+$(TOP_VIEWS)_%.lib: $(TOP_FINAL).odb $(TOP_SPEF) $(SLICE_VIEWS)_%.lib $(TOP_VIEW_LEFS) \
                     $(FLOW_DIR)/pow_top/views.tcl $(pow_top_SDC)
-	$(call run_stage,pow_top,views,views_$*,VIEW_CORNER=$* SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
+	$(call run_stage,pow_top,views,views_$*,VIEW_CORNER=$* SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
+	  VIEW_SPEF=$(abspath $(TOP_SPEF)))
 
 $(TOP_VIEWS)_whole.lef: $(TOP_VIEWS)_SS.lib
 	@test -s $@

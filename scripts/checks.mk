@@ -158,8 +158,8 @@ FLAT_SLICE_LIB_ff := $(SLICE_VIEWS)_FF.lib
 FLAT_SCRIPT        ?= scripts/flat_timing.tcl
 FLAT_TOP_NETLIST   ?= $(BUILD)/pow_top/final/pow_top.v
 FLAT_SLICE_NETLIST ?= $(BUILD)/pow_slice/final/pow_slice.v
-FLAT_TOP_SPEF      ?= $(BUILD)/pow_top/final/pow_top.spef
-FLAT_SLICE_SPEF    ?= $(BUILD)/pow_slice/final/pow_slice.spef
+FLAT_TOP_SPEF      ?= $(TOP_SPEF)
+FLAT_SLICE_SPEF    ?= $(SLICE_SPEF)
 
 # mode, corner, check, constraints, suffix. The port budgets' reference
 # registers are found first on the top alone, with the slices as blocks.

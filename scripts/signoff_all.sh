@@ -61,7 +61,7 @@ step slice_layout make gds-slice views-slice check-ir-sources pow_slice-final-im
 step slice_signoff signed_off signoff/pow_slice.toml $slice_flag -j 6 --out build/signoff/pow_slice \
   >"$log_dir/slice_signoff.step" 2>&1 &
 slice_pid=$!
-step top_layout make gds-top check-bump-sources pow_top-final-image
+step top_layout make gds-top pow_top-extract check-bump-sources pow_top-final-image
 wait "$slice_pid"
 slice_status=$?
 cat "$log_dir/slice_signoff.step"

@@ -15,7 +15,7 @@ set corner $::env(VIEW_CORNER)
 set ::env(SDC_NO_DRIVERS) 1
 set final $::env(RESULTS_DIR)/final
 open_stage $final/pow_slice.odb 1 $corner
-read_spef $final/pow_slice.spef
+read_spef $::env(VIEW_SPEF)
 
 set views $::env(RESULTS_DIR)/views
 file mkdir $views

@@ -72,6 +72,11 @@ $(TOP_FINAL).odb: $(BUILD)/pow_top/final/inputs.sha256
 $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef: $(TOP_FINAL).odb
 	@test -s $@
 
+# Parasitics, with the slices by their abstract
+TOP_SPEF := $(BUILD)/pow_top/extract/pow_top.spef
+
+$(eval $(call extract_stage,pow_top,$(TOP_VIEW_LEFS)))
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------

@@ -16,7 +16,7 @@ set corner $::env(VIEW_CORNER)
 set ::env(SDC_NO_DRIVERS) 1
 set final $::env(RESULTS_DIR)/final
 open_stage $final/pow_top.odb 1 $corner
-read_spef $final/pow_top.spef
+read_spef $::env(VIEW_SPEF)
 
 # scan_en is left free, as in the slice's views, so that one view carries
 # the arcs of both modes
