@@ -8,9 +8,11 @@ LAYPNR    ?= laypnr
 POPPY     ?= poppy
 SIM_RUN   ?= $(POPPY) sim
 
-# The layout stages run the place-and-route tool with its hooks
-PNR       ?= $(LAYPNR)
-PNR_HOOKS ?= tools/pnr_hooks.tcl
+# The layout stages run the place-and-route tool with its hooks, and the
+# views' sessions load a few settings more
+PNR        ?= $(LAYPNR)
+PNR_HOOKS  ?= tools/pnr_hooks.tcl
+VIEW_HOOKS ?= tools/view_hooks.tcl
 
 # The hand-off parasitics come from OpenROAD's extractor, as sign-off's do.
 # Its session runs on one thread, as sign-off's does.
