@@ -11,6 +11,7 @@ PNR          ?= openroad
 PNR_FLAGS    ?= -no_init -exit
 PNR_THREADS  ?= 8
 PNR_HOOKS    ?=
+VIEW_HOOKS   ?=
 VIEWER       ?= openroad
 
 SHELL        := /bin/bash
@@ -185,8 +186,9 @@ $(SLICE_FINAL).gds: $(SLICE_FINAL).def $(FLOW_DIR)/lib/stream_gds.py
 
 # Each corner's timing view in a session of its own, on the extracted
 # parasitics. The SS session also writes the abstract.
-$(SLICE_VIEWS)_%.lib: $(SLICE_FINAL).odb $(SLICE_SPEF) $(FLOW_DIR)/pow_slice/views.tcl $(pow_slice_SDC)
-	$(call run_stage,pow_slice,views,views_$*,VIEW_CORNER=$* VIEW_SPEF=$(abspath $(SLICE_SPEF)))
+$(SLICE_VIEWS)_%.lib: $(SLICE_FINAL).odb $(SLICE_SPEF) $(FLOW_DIR)/pow_slice/views.tcl $(pow_slice_SDC) $(VIEW_HOOKS)
+	$(call run_stage,pow_slice,views,views_$*,VIEW_CORNER=$* VIEW_SPEF=$(abspath $(SLICE_SPEF)) \
+	  VIEW_HOOKS=$(abspath $(VIEW_HOOKS)))
 
 $(SLICE_VIEWS)_whole.lef: $(SLICE_VIEWS)_SS.lib
 	@test -s $@

@@ -41,9 +41,9 @@ TOP_SRAM_LIBS := $(foreach ram,fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/li
 $(TOP_VIEWS)_%.lib: private pow_top_LEFS = $(TOP_VIEW_LEFS)
 $(TOP_VIEWS)_%.lib: private pow_top_LIBS = $(SLICE_VIEWS)_$*.lib $(TOP_SRAM_LIBS)
 $(TOP_VIEWS)_%.lib: $(TOP_FINAL).odb $(TOP_SPEF) $(SLICE_VIEWS)_%.lib $(TOP_VIEW_LEFS) \
-                    $(FLOW_DIR)/pow_top/views.tcl $(pow_top_SDC)
+                    $(FLOW_DIR)/pow_top/views.tcl $(pow_top_SDC) $(VIEW_HOOKS)
 	$(call run_stage,pow_top,views,views_$*,VIEW_CORNER=$* SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
-	  VIEW_SPEF=$(abspath $(TOP_SPEF)))
+	  VIEW_SPEF=$(abspath $(TOP_SPEF)) VIEW_HOOKS=$(abspath $(VIEW_HOOKS)))
 
 $(TOP_VIEWS)_whole.lef: $(TOP_VIEWS)_SS.lib
 	@test -s $@

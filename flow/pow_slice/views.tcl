@@ -17,6 +17,11 @@ set final $::env(RESULTS_DIR)/final
 open_stage $final/pow_slice.odb 1 $corner
 read_spef $::env(VIEW_SPEF)
 
+# Timing settings of the tool in use for the views, from its hooks
+if {[info exists ::env(VIEW_HOOKS)] && $::env(VIEW_HOOKS) ne ""} {
+  source $::env(VIEW_HOOKS)
+}
+
 set views $::env(RESULTS_DIR)/views
 file mkdir $views
 write_timing_model -library_name pow_slice_$corner -corner $corner $views/pow_slice_$corner.lib

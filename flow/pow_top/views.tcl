@@ -18,6 +18,11 @@ set final $::env(RESULTS_DIR)/final
 open_stage $final/pow_top.odb 1 $corner
 read_spef $::env(VIEW_SPEF)
 
+# Timing settings of the tool in use for the views, from its hooks
+if {[info exists ::env(VIEW_HOOKS)] && $::env(VIEW_HOOKS) ne ""} {
+  source $::env(VIEW_HOOKS)
+}
+
 # scan_en is left free, as in the slice's views, so that one view carries
 # the arcs of both modes
 unset_case_analysis [get_ports $flow::scan_enable]
