@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------------
 """Counts the buffer and inverter cells of a gate-level netlist by the class
 that their instance names give (the prefix that each repair step uses), and
-prints a table. With --tsv FILE the counts are also written as rows of
-class and count."""
+prints a table with the count of all standard cells of the netlist, taps,
+fillers and hardened blocks left out. With --tsv FILE the counts are also
+written as rows of class and count."""
 
 import argparse
 import collections
@@ -28,6 +29,8 @@ CLASSES = [
 ]
 
 CELL = re.compile(r"^\s*((?:BUF|HB|INV|CKINV)\w*)\s+(\\\S+|\w+)\s*\(")
+STANDARD_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_[LRS]L?)\s+(\\\S+|\w+)\s*\(")
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def classify(instance):
@@ -45,11 +48,15 @@ def main():
     args = parser.parse_args()
 
     counts = collections.Counter()
+    cells = 0
     with open(args.netlist) as netlist:
         for line in netlist:
             match = CELL.match(line)
             if match:
                 counts[classify(match.group(2))] += 1
+            match = STANDARD_CELL.match(line)
+            if match and not PHYSICAL_ONLY.match(match.group(1)):
+                cells += 1
     if not counts:
         sys.exit(f"{args.netlist}: no buffer or inverter found")
 
@@ -60,9 +67,11 @@ def main():
         print(f"{label:20s} {count:8d}")
     print(f"{'timing repair':20s} {repair:8d}")
     print(f"{'all':20s} {sum(counts.values()):8d}")
+    print(f"{'standard cells':20s} {cells:8d}")
     if args.tsv:
         with open(args.tsv, "w") as out:
-            for label, count in rows + [("timing repair", repair), ("all", sum(counts.values()))]:
+            for label, count in rows + [("timing repair", repair), ("all", sum(counts.values())),
+                                        ("standard cells", cells)]:
                 out.write(f"{label}\t{count}\n")
 
 
