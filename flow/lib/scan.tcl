@@ -273,10 +273,11 @@ proc release_block_input {iterm} {
 }
 
 # After the tree is built, the flops between two fixed points of a chain (a
-# scan pin, a block's chain) are grouped by the leaf net of their clock, in
-# the order in which each leaf first appears along the chain. A link inside
-# a leaf shares the whole clock path, and one between leaves nearly always
-# needed hold buffers against the derated part of the tree.
+# scan pin, a block's chain) are grouped by the leaf net of their clock, and
+# the leaves ordered from the latest clock arrival to the earliest. A link
+# inside a leaf shares the whole clock path, and one between leaves nearly
+# always needed hold buffers against the derated part of the tree. The level
+# that calls it gives pin_clock_arrival.
 proc reorder_chains_by_clock {scan_in chains} {
   set block [ord::get_db_block]
   set before 0
@@ -356,9 +357,16 @@ proc restitch_segment {segment start end_iterm} {
     set previous_clock $clock
     dict lappend groups $clock $inst
   }
-  set ordered {}
+  # Leaves from the latest clock to the earliest at FF, so that no link
+  # between two leaves captures later than it launches
+  set leaves {}
   foreach clock [dict keys $groups] {
-    lappend ordered {*}[dict get $groups $clock]
+    set first [lindex [dict get $groups $clock] 0]
+    lappend leaves [list [pin_clock_arrival [get_pins [$first getName]/CLK] FF] $clock]
+  }
+  set ordered {}
+  foreach leaf [lsort -real -decreasing -index 0 $leaves] {
+    lappend ordered {*}[dict get $groups [lindex $leaf 1]]
   }
   set shared_after [expr {[llength $segment] - [dict size $groups]}]
   if {$ordered eq $segment} {

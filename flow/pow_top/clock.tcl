@@ -91,10 +91,10 @@ read_top_constraints
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_setup_by_sizing
 buffer_bare_ports
 with_delay_cells {
-  repair_timing -hold -hold_margin $flow::hold_margin -max_buffer_percent $flow::hold_buffer_percent
+  repair_timing -hold -hold_margin $flow::tree_hold_margin -max_buffer_percent $flow::hold_buffer_percent
 }
 global_connect
 detailed_placement

@@ -184,7 +184,7 @@ repair_design
 unset_case_analysis [get_ports $flow::scan_enable]
 repair_design
 set_case_analysis 0 [get_ports $flow::scan_enable]
-repair_timing -setup
+repair_setup_by_sizing
 buffer_bare_ports
 
 # Global routes read the clock tree some 70 ps later at SS than placed or

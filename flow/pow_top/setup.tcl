@@ -19,6 +19,13 @@ variable view_corners {SS FF}
 variable slice_views  [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : {}}]
 variable hold_margin  5.0
 
+# Hold at the tree stage. Estimated wires read skew that routing does not
+# keep: on a routed top, a pair of hold cells on a dispatch input stood 17 ps
+# clear of need at FF and 59 ps at SS without them. The tree stage mends
+# only misses beyond this margin, and the routed repair, on extracted
+# wires, the rest.
+variable tree_hold_margin -15.0
+
 # Delay at each slice's clock pin, in ps at FF (clock.tcl)
 variable slice_clock_delay 30.0
 
@@ -184,4 +191,17 @@ proc pin_clock_arrival {pin corner} {
     error "no rising clock arrival at [get_full_name $pin]: $text"
   }
   return $arrival
+}
+
+# Setup repair by sizing first. At the tree stage sizing alone met every
+# endpoint of the top, and the buffering rows that followed it put in 8,946
+# buffers and took out 4,966 on nets that met, for no slack. Buffers go in
+# only where sizing leaves a miss.
+proc repair_setup_by_sizing {} {
+  repair_timing -setup -skip_buffering -skip_buffer_removal
+  set slack [worst_slack -max]
+  puts [format "setup: %.1f ps after sizing" $slack]
+  if {$slack < 0.0} {
+    repair_timing -setup
+  }
 }
