@@ -46,6 +46,7 @@ views_1                pow_top    05f9b69     views, timing      --        --   
 signoff_all_2          both       05f9b69     SIGNOFF PASS both  0 (+35)   0         +1.9      none      0      203,908
 review_1               both       05f9b69     function           --        --        --        --        --     --
 top_release_1          pow_top    dba0373     SIGNOFF PASS       0 (+35)   0         +1.9      none      0      203,908
+views_2                both       529965d     views, timing      --        --        --        --        --     --
 =====================  =========  ==========  =================  ========  ========  ========  ========  =====  ===========
 
 The records are in this folder under the run's name. A positive WNS is shown
