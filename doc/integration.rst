@@ -237,16 +237,20 @@ open above the die for the bumps. The slice's LEF gives its M6 supply pins as
 segments cut between the top's M7 straps (Wainfleet-POW Specification,
 section 5.1).
 
+The SPEF of each level, and the parasitics under its Liberty views and under
+the flat timing, were written by OpenROAD's extractor from a database read
+from the final DEF, as sign-off extracts them, while the GDS, netlist, LEF,
+Liberty and SDC views come from the router's own sessions. Each SPEF equals
+sign-off's own extraction of the same layout except for its date line (run
+views_2). The router's extraction of its own database, which the views
+carried before, holds 9.0% more wire capacitance at the slice and 5.7% more
+at the top.
+
 The top's Liberty views were timed alone against sign-off's timing of the
-same layout at eleven port arcs (run views_1). Output arcs and the csr_clk
-input agree within 6.9 ps. The clk inputs read 9 to 15 ps less setup slack
-at SS and about 10 ps more hold slack at FF and TT than sign-off, because
-the views carry the flow's own extraction, which holds 5.7% more wire
-capacitance than sign-off's and moves the clock tree's arrival. Timed on the
-delivered SPEF, input hold at FF reads -0.9 ps at clu0_rx_data[52], where
-sign-off gives +2.5 ps. Sign-off's figures are the ones that the block is
-signed off to, and chip timing with the delivered SPEF should expect this
-difference at the clk inputs.
+same layout at the worst arc of each port group, setup and hold, at SS and FF
+(run views_2). All agree within 1.2 ps, and no port of the views has negative
+slack with the budgets of section 3. Input hold at FF is the thinnest
+figure, with +1.9 ps at prs1_valid in sign-off and +0.8 ps in the view.
 
 The SRAMs have no layout in the kit, so both GDS files hold them as empty
 cells named fakeram_256x128 and fakeram_256x64, which must be merged with the

@@ -63,8 +63,9 @@ Closed at 05f9b69 and recorded since:
   sign-off and passes on every path.
 - The reference model is as exact as the interface, and the top bench checks
   the ready list's order for atomic descriptors (mutants_4).
-- `make views` writes the hand-off views of both levels; the top's Liberty was
-  timed against sign-off at eleven port arcs (views_1).
+- `make views` writes the hand-off views of both levels on sign-off's own
+  extraction, and the top's Liberty agrees with sign-off within 1.2 ps at the
+  worst arc of every port group at SS and FF (views_2).
 - `make ci` passed from a clean clone with an empty HOME at 05f9b69 (12 of 12
   steps, 14 minutes 49 seconds).
 
@@ -87,10 +88,10 @@ Open items:
   port and the logic that serves only it should be removed from the slice.
   That change needs a new layout and sign-off of both levels and has not been
   made.
-- The delivered SPEF is the flow's own extraction, which holds 5.7% more
-  wire capacitance than sign-off's. Timed on it, the top's clk inputs read
-  9 to 15 ps away from sign-off, and input hold at FF reads -0.9 ps at
-  clu0_rx_data[52] where sign-off gives +2.5 ps (views_1).
+- The slice's views are now built on sign-off's extraction, and the top's
+  layout stages read them, so the next `make` of the top's layout builds the
+  top again from its clock tree. That top has not been built or signed off
+  (views_2).
 - Hold at FF on the top is +1.9 ps at sign-off (prs1_valid), a thin margin.
 - Mutant survivors stay listed: top 2, 6 and 26 were shown equivalent at the
   top's ports (mutants_4), 91 and 94 stand as mutants_3 describes them; the
