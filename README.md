@@ -40,6 +40,7 @@ below is from that run unless the source names another.
 | Slice cells | 48,000 planned, 72,000 bar | 39,451 | signoff_all_2, 05f9b69 |
 | Top own cells after synthesis | 32,000 planned, 48,000 bar | 45,458 | signoff_all_2, 05f9b69 |
 | Top timing-repair cells after layout | aim of 20,000 | 23,353 (55,267 before) | top_buffers_1, c0056c6 |
+| Top timing-repair cells, main branch | aim of 20,000 | 19,411, not yet signed off | top_buffers_2, 4914c03 |
 | Slice utilization | 54% | 55.5% (cells, taps, macros) | slice_signoff_1, e51a78b |
 | Slice outline | about 2:1, at least 92 um tall | 214.92 x 107.46 um core | slice_signoff_1, e51a78b |
 | Channels between slices | at most 12 um | 11.34 um | signoff_all_2 (check of channels) |
@@ -63,11 +64,27 @@ Closed at 05f9b69 and recorded since:
   sign-off and passes on every path.
 - The reference model is as exact as the interface, and the top bench checks
   the ready list's order for atomic descriptors (mutants_4).
-- `make views` writes the hand-off views of both levels on sign-off's own
-  extraction, and the top's Liberty agrees with sign-off within 1.2 ps at the
-  worst arc of every port group at SS and FF (views_2).
 - `make ci` passed from a clean clone with an empty HOME at 05f9b69 (12 of 12
   steps, 14 minutes 49 seconds).
+
+Work toward release 1.1, on the main branch since release 1.0:
+
+- The hand-off SPEF of both levels comes from the flow's extract stage, which
+  writes sign-off's own extraction byte for byte but the date line, and the
+  Liberty views are built on it. On the release-1.0 top the views agreed with
+  sign-off within 1.2 ps at the worst arc of every port group at SS and FF
+  (views_2).
+- The top's repair was reworked class by class (top_buffers_2): setup by
+  sizing first, hold on estimated wires only beyond -15 ps, scan leaves
+  ordered by clock arrival. At commit 4914c03 the final top carries 19,411
+  timing-repair cells (23,353 at release 1.0) and 68,742 standard cells
+  (72,490), with setup rebuffering gone and slew buffers nearly doubled.
+- Sign-off's slack check on that top before its hold ECO failed only hold at
+  FF, -4.8 ps on the register bus crossing from csr_clk, which the router's
+  extraction had read at +15.2 ps. The ECO of 41 buffers listed from that run
+  is in the flow (top_slack_6).
+- `make ci` passed from a clean clone with an empty HOME at 4914c03 (12 of 12
+  steps, 892 s).
 
 Release 1.0 is commit dba0373: the layouts that signoff_all_2 signed off at
 05f9b69, with the top's recorded figures. The top's release run
@@ -75,24 +92,26 @@ Release 1.0 is commit dba0373: the layouts that signoff_all_2 signed off at
 PASS at dba0373, and the slice's release run was its run in signoff_all_2 at
 05f9b69; the two commits differ only in records, documents and the script
 that compares the top's views with sign-off (views_1).
-`signoff/pending` is empty. The items below stay open in release 1.0.
+`signoff/pending` is empty. The items below are open.
 
 Open items:
 
-- The top still carries 23,353 timing-repair cells against an aim of
-  20,000: setup rebuffering 8,888, hold 8,661, slew and load 5,721. The next
-  step is to clock the hold-limited input registers early, within the port
-  registers' skew limit (top_buffers_1).
+- The top of 4914c03 has not yet passed a whole sign-off, and its power is
+  not yet measured. Flat timing on sign-off's parasitics reads its hold at FF
+  at +1.1 ps (u_csr_bridge.bus_wdata[22], again on the register bus
+  crossing), short of the 5 ps aimed at, and setup at +32.6 ps
+  (top_slack_6). Release 1.1 needs that sign-off, the views compared again
+  on that layout, and release runs of both levels at one commit.
+- Clocking the top's input registers early did not hold after routing
+  (top_buffers_2, H1), and the dispatch queues' entries keep some 3,500 hold
+  cells against the skew between their gated branches.
 - `dsp_seq` leaves every slice and nothing at the top uses it. The interface
   gives the cluster sideband no sequence field (sections 4.3 and 5.7), so the
   port and the logic that serves only it should be removed from the slice.
   That change needs a new layout and sign-off of both levels and has not been
   made.
-- The slice's views are now built on sign-off's extraction, and the top's
-  layout stages read them, so the next `make` of the top's layout builds the
-  top again from its clock tree. That top has not been built or signed off
-  (views_2).
-- Hold at FF on the top is +1.9 ps at sign-off (prs1_valid), a thin margin.
+- Hold at FF on the release-1.0 top is +1.9 ps at sign-off (prs1_valid), a
+  thin margin.
 - Mutant survivors stay listed: top 2, 6 and 26 were shown equivalent at the
   top's ports (mutants_4), 91 and 94 stand as mutants_3 describes them; the
   slice's survivors 0, 4, 90, 95 and 109 as its runs list them.
