@@ -121,9 +121,16 @@ Not carried forward
 
 Moving the flow hash behind the pair register (the tag combined with the
 seed on the way in, the xorshift after the register) passed all seven top
-bench runs and synthesized to 45,463 cells, but the new netlist placed
-differently and the tree stage then started from -654 ps on the reset
-distribution, which sizing alone could not mend. It was not judged at the
-routed stage. Clocking the input registers early stays open, as does the
-dispatch queues' hold (3,459 cells on the entries' data pins at F2), whose
-gated branches end up to 59 ps apart at FF.
+bench runs and synthesized to 45,463 cells. A first trial, with setup
+repair held to sizing alone, started the tree stage from -654 ps on the
+reset distribution and was stopped. On the flow of 4914c03, run with 6
+threads beside a sign-off run and so not comparable byte for byte, the same
+netlist reached the routed stage with 14,983 timing-repair cells (hold
+3,524, slew and load 11,402), 64,434 standard cells, setup +11.1 ps and hold
++10.0 ps. The saving lies almost wholly on the dispatch queues' data pins
+(1,046 hold cells against 3,271 at ef84c91) and the egress queues', which the
+hash does not touch. It comes from a different placement and tree, and it
+shows how far the queues' hold depends on where their gated branches end.
+Equivalence, scan shift and sign-off were not run on it, and it is not in
+the flow. Clocking the input registers early stays open, as does the
+dispatch queues' hold, whose gated branches end up to 59 ps apart at FF.
