@@ -49,6 +49,8 @@ top_release_1          pow_top    dba0373     SIGNOFF PASS       0 (+35)   0    
 views_2                both       529965d     views, timing      --        --        --        --        --     --
 top_buffers_2          pow_top    4914c03     GDS                0 (+23)   0         +11.1     none      0      204,164
 top_slack_6            pow_top    ef84c91     sign-off timing    0 (+34)   0         -4.8      none      0      --
+views_3                pow_top    4914c03     views, timing      --        --        --        --        --     --
+signoff_all_3          both       4914c03     FAIL top (clocks)  0 (+34)   0         +9.5      none      0      204,164
 =====================  =========  ==========  =================  ========  ========  ========  ========  =====  ===========
 
 The records are in this folder under the run's name. A positive WNS is shown

@@ -116,6 +116,34 @@ The standard cells' area rose from 12,985 to 13,242 um2, because the slew
 buffers that now stay are larger than the inverter pairs that used to
 replace them (timing-repair cells 2,132 um2 against 1,939 um2).
 
+Power
+-----
+
+Sign-off's power check of the lock storm at SS gave the top's own cells
+30.14 mW at 4914c03 (signoff_all_3) against 28.35 mW at release 1.0, whose
+figure a run of ``signoff run signoff/pow_top.toml --only power`` at dba0373
+on the rebuilt release layout gave again. The table splits both by the
+instance names of sign-off's per-instance table.
+
+======================  ===========  ==========
+Cells                   Release 1.0  4914c03
+======================  ===========  ==========
+flip-flops              9.53 mW      9.58 mW
+slew and rebuffering    9.19 mW      10.22 mW
+synthesized logic       3.87 mW      4.50 mW
+clock buffers           4.70 mW      4.85 mW
+hold                    0.58 mW      0.49 mW
+ports                   0.42 mW      0.42 mW
+clock gates             0.07 mW      0.07 mW
+total                   28.35 mW     30.14 mW
+======================  ===========  ==========
+
+Sizing first keeps the placement's slew buffers on the long nets, where the
+tree stage's rebuffering used to put smaller inverter pairs, and it sizes
+up logic cells to meet setup without buffers. Both cost switching power, so
+the cells saved cost 1.79 mW, and the aim of less power than release 1.0 is
+missed by this round.
+
 Not carried forward
 -------------------
 

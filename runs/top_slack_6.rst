@@ -37,18 +37,27 @@ The ECO stage put them in and routed them again::
     eco: overflow 0.0 edges 0 violations 0 setup 22.07666015625 hold 5.819438934326172 tns 0.0
     eco: 41 hold buffers ahead of 40 endpoints
 
+The whole sign-off of 4914c03 in signoff_all_3 passed its slack check, 42 of
+42 items. Its tables and flat timing, which reads the same parasitics with
+the slices' netlists in place of their views, give the figures below.
+
 =======================================  ==================  ==================
 Figure                                   ef84c91             4914c03
 =======================================  ==================  ==================
-Hold at FF, sign-off's tables            -4.8 ps             not run here
+Hold at FF, sign-off                     -4.8 ps             +9.5 ps
+Worst hold endpoint, sign-off            hash_seed[31]       dispatch entry
+hash_seed[31] D at FF, sign-off          -4.8 ps             +18.1 ps
+bus_wdata[22] D at FF, sign-off          +13.0 ps            +13.0 ps
+Setup at SS, sign-off                    +33.5 ps            +33.5 ps
 Hold at FF, flat timing                  -4.9 ps             +1.1 ps
-Setup at SS, flat timing, all paths      not read            +32.6 ps
 Worst hold endpoint, flat timing         hash_seed[31]       bus_wdata[22]
 =======================================  ==================  ==================
 
-After the ECO, flat timing reads its worst hold at
-u_csr_bridge.bus_wdata[22], also on the register bus crossing, at +1.1 ps,
-where sign-off had read +13.0 ps before the ECO. The ECO's placement and
-routing near the crossing moved that path by some 12 ps. The margin of 5 ps
-that the recovery aims at is therefore not reached on this layout, and a
-second round would have to follow a sign-off run of it.
+Sign-off's worst hold after the ECO lies at
+g_dispatch[5].u_queue.g_entry[2].value[79], fed from u_slice5/dsp_desc[79].
+Flat timing reads u_csr_bridge.bus_wdata[22] 11.9 ps lower than sign-off
+does, with the capturing clk at 499.9 ps and the launching csr_clk at
+410.8 ps at FF. The two time the same top netlist on the same SPEF. Where
+they differ is the slices, which flat timing loads as netlists and sign-off
+as views, so the clk tree's shared branches may carry a different load in
+each. That was not traced, and the difference stays open.

@@ -40,7 +40,7 @@ below is from that run unless the source names another.
 | Slice cells | 48,000 planned, 72,000 bar | 39,451 | signoff_all_2, 05f9b69 |
 | Top own cells after synthesis | 32,000 planned, 48,000 bar | 45,458 | signoff_all_2, 05f9b69 |
 | Top timing-repair cells after layout | aim of 20,000 | 23,353 (55,267 before) | top_buffers_1, c0056c6 |
-| Top timing-repair cells, main branch | aim of 20,000 | 19,411, not yet signed off | top_buffers_2, 4914c03 |
+| Top timing-repair cells, main branch | aim of 20,000 | 19,411 (sign-off fails clocks by 0.5 ps) | top_buffers_2, signoff_all_3, 4914c03 |
 | Slice utilization | 54% | 55.5% (cells, taps, macros) | slice_signoff_1, e51a78b |
 | Slice outline | about 2:1, at least 92 um tall | 214.92 x 107.46 um core | slice_signoff_1, e51a78b |
 | Channels between slices | at most 12 um | 11.34 um | signoff_all_2 (check of channels) |
@@ -83,6 +83,11 @@ Work toward release 1.1, on the main branch since release 1.0:
   FF, -4.8 ps on the register bus crossing from csr_clk, which the router's
   extraction had read at +15.2 ps. The ECO of 41 buffers listed from that run
   is in the flow (top_slack_6).
+- `make signoff` from a clean clone of 4914c03 (signoff_all_3): SIGNOFF PASS
+  on `pow_slice`, and on `pow_top` 28 checks passed with setup +33.5 ps at
+  SS, hold +9.5 ps at FF, static drop 0.46% VDD and 0.74% VSS, but clocks
+  failed (below). The top's views agree with that run within 1.5 ps at the
+  worst arc of every port group at SS and FF (views_3).
 - `make ci` passed from a clean clone with an empty HOME at 4914c03 (12 of 12
   steps, 892 s).
 
@@ -96,12 +101,18 @@ that compares the top's views with sign-off (views_1).
 
 Open items:
 
-- The top of 4914c03 has not yet passed a whole sign-off, and its power is
-  not yet measured. Flat timing on sign-off's parasitics reads its hold at FF
-  at +1.1 ps (u_csr_bridge.bus_wdata[22], again on the register bus
-  crossing), short of the 5 ps aimed at, and setup at +32.6 ps
-  (top_slack_6). Release 1.1 needs that sign-off, the views compared again
-  on that layout, and release runs of both levels at one commit.
+- The top of 4914c03 fails sign-off's clocks check: the clock-pin slew at TT
+  reads 60.5 ps against 60 ps at u_csr_bus.down_addr[36], a scan chain's head
+  that the route stage's port-register balancing moved onto a branch net of
+  the tree (signoff_all_3). The fix is in the balancing step, then a new
+  layout and sign-off. Release 1.1 also needs release runs of both levels at
+  one commit.
+- The top's own power in the lock storm rose from 28.35 mW to 30.14 mW
+  (223.4 mW in all), because sizing first keeps slew buffers and sizes up
+  logic (top_buffers_2). The aim of less power than release 1.0 is missed.
+- Flat timing reads hold at FF 11.9 ps below sign-off on the register bus
+  crossing (+1.1 ps at u_csr_bridge.bus_wdata[22]); the cause was not traced
+  (top_slack_6).
 - Clocking the top's input registers early did not hold after routing
   (top_buffers_2, H1), and the dispatch queues' entries keep some 3,500 hold
   cells against the skew between their gated branches.
