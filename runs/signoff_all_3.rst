@@ -78,4 +78,5 @@ length 1.755 m (1.695 m), cell area 13,241 um2 (12,985 um2).
 The record step wrote the failing top's figures into the clone's
 runs/signoff.csv. They were not taken over, so the file keeps release 1.0's
 figures, against which a release run compares. The IR maps of the run were
-not committed, since the top is not signed off.
+not committed, since the top is not signed off. The layout's picture is
+that of top_buffers_2 (runs/img/top_buffers_2.png), the same final DEF.

@@ -97,7 +97,8 @@ Release 1.0 is commit dba0373: the layouts that signoff_all_2 signed off at
 PASS at dba0373, and the slice's release run was its run in signoff_all_2 at
 05f9b69; the two commits differ only in records, documents and the script
 that compares the top's views with sign-off (views_1).
-`signoff/pending` is empty. The items below are open.
+`signoff/pending` holds one row, the top's clock-pin slew at TT of
+signoff_all_3 (60.5 ps against 60 ps). The items below are open.
 
 Open items:
 
