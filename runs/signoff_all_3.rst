@@ -60,7 +60,7 @@ That net is a branch of the tree, not a leaf, and its slew at the pin is
 limit. The move was not needed for sign-off's band of 55.6 ps around the
 mean. The fix, not made in this run, is to take no such move where the
 register stays inside the band, or to give a moved register a buffer of its
-own.
+own. The miss stands in signoff/pending with its figure.
 
 Figures
 -------
