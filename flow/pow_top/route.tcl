@@ -82,18 +82,27 @@ proc report_port_registers {clock_name margin report} {
   return [list $mean $rows]
 }
 
-# Each register more than the margin late moves to the net ahead of its
+# Each register more than the late margin late moves to the net ahead of its
 # leaf buffer, one level up its own tree and never past a clock gate, where
 # that input is nearer the mean; those more than the margin early get a
 # delay buffer. The changed clock nets are then routed and extracted again.
-proc balance_port_registers {clock_name margin report rules} {
+#
+# A moved register hangs on a branch net whose buffer drives the next level's
+# buffers, often from afar. In signoff_all_3 a scan chain head moved at
+# +30.6 ps came to a clock-pin slew of 60.5 ps at TT, over the 60 ps limit,
+# while sign-off read every port register within 31.4 ps of the mean against
+# its band of 5% of the period (55.6 ps). A register therefore moves only
+# when it lies beyond the late margin, which stays 10 ps inside that band for
+# the extraction's difference (the earliest register read 8.5 ps further out
+# at sign-off than here).
+proc balance_port_registers {clock_name margin late_margin report rules} {
   extract_parasitics -for_timing -ext_model_file $rules
   lassign [report_port_registers $clock_name $margin $report.before] mean rows
   set block [ord::get_db_block]
   set moves {}
   foreach row $rows {
     lassign $row offset name
-    if {$offset <= $margin} {
+    if {$offset <= $late_margin} {
       continue
     }
     set iterm [$block findITerm $name]
@@ -208,7 +217,7 @@ global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit 600
-balance_port_registers clk 30.0 $reports/port_registers_clk.rpt $flow::platform/rcx_patterns.rules
+balance_port_registers clk 30.0 45.0 $reports/port_registers_clk.rpt $flow::platform/rcx_patterns.rules
 
 # The routed wires move the csr_clk tree's delay chain against clk's tree,
 # which the register bus crossings feel first. Where the tool can repair on
