@@ -17,16 +17,16 @@ pow_top,bench_cycles,5695
 pow_top,bench_descriptors_per_cycle,2
 pow_top,bench_storm_window_end_ns,3795.7
 pow_top,bench_storm_window_start_ns,462.7
-pow_top,cell_area_um2,12985.4
+pow_top,cell_area_um2,13241.3
 pow_top,core_area_um2,297223
 pow_top,die_area_um2,300004
 pow_top,excepted_endpoints,32
 pow_top,exceptions,5
-pow_top,hold_slack_ns,0.001864
+pow_top,hold_slack_ns,0.009503
 pow_top,max_delays_ns,13.333
 pow_top,period_ns,1.111
 pow_top,power_mw,221.595
-pow_top,setup_slack_ns,0.034571
+pow_top,setup_slack_ns,0.033898
 pow_top,synth_cells,45477
 pow_top,timed_endpoints,95726
-pow_top,wire_length_um,1.69543e+06
+pow_top,wire_length_um,1.7551e+06
