@@ -51,6 +51,9 @@ top_buffers_2          pow_top    4914c03     GDS                0 (+23)   0    
 top_slack_6            pow_top    ef84c91     sign-off timing    0 (+34)   0         -4.8      none      0      --
 views_3                pow_top    4914c03     views, timing      --        --        --        --        --     --
 signoff_all_3          both       4914c03     FAIL top (clocks)  0 (+34)   0         +9.5      none      0      204,164
+top_clocks_1           pow_top    ef38216     sign-off checks    0 (+34)   0         +9.5      none      0      204,164
+top_power_1            pow_top    ef38216     sign-off checks    -6.7      -17.7     +3.0      none      0      203,754
+views_4                pow_top    0cbdf15     views, timing      --        --        --        --        --     --
 =====================  =========  ==========  =================  ========  ========  ========  ========  =====  ===========
 
 The records are in this folder under the run's name. A positive WNS is shown
