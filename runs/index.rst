@@ -55,6 +55,8 @@ top_clocks_1           pow_top    ef38216     sign-off checks    0 (+34)   0    
 top_power_1            pow_top    ef38216     sign-off checks    -6.7      -17.7     +3.0      none      0      203,754
 views_4                pow_top    0cbdf15     views, timing      --        --        --        --        --     --
 flat_hold_1            both       0cbdf15     flat timing        --        --        +2.3      --        --     --
+signoff_all_4          both       0cbdf15     SIGNOFF PASS both  0 (+34)   0         +9.5      none      0      204,164
+review_2               both       0cbdf15     function           --        --        --        --        --     --
 =====================  =========  ==========  =================  ========  ========  ========  ========  =====  ===========
 
 The records are in this folder under the run's name. A positive WNS is shown
