@@ -5,8 +5,8 @@ Wainfleet-POW Integration Notes
 pow_top is delivered as a hard block of 304.668 x 984.69 um in ASAP7, with the
 eight pow_slice instances and their 24 SRAMs inside it. It has one supply pair,
 a 900 MHz core clock and a 450 MHz CSR clock. The figures below come from the
-layouts that ``make signoff`` signed off at commit 05f9b69 (run
-signoff_all_2), unless a figure names another run.
+layouts that ``make signoff`` signed off in release runs at commit 0cbdf15
+(run signoff_all_4, release 1.1), unless a figure names another run.
 
 1 Clocks
 ========
@@ -30,24 +30,25 @@ registers with the slices read as blocks (Wainfleet-POW Specification, section
 clocked as if the block's port registers sat at the reference register's
 arrival, and the chip's clock tree should treat it as the block's insertion
 delay. The mean arrival over the port registers of each clock, and the largest
-offset of one from it, are given below for each corner (signoff_all_2). The
+offset of one from it, are given below for each corner (signoff_all_4). The
 limit on the offset is 5% of the clock's period.
 
 =======  ==========================  ============  ==============  ==============  ========
 Clock    Corner                      Mean arrival  Port registers  Largest offset  Limit
 =======  ==========================  ============  ==============  ==============  ========
-clk      SS (0.63 V, 100 C)          694.8 ps      1,584           27.2 ps         55.6 ps
-clk      TT (0.70 V, 25 C)           511.0 ps      1,584           22.6 ps         55.6 ps
-clk      FF (0.77 V, 0 C)            407.3 ps      1,584           19.1 ps         55.6 ps
-csr_clk  SS                          701.9 ps      103             1.9 ps          111.1 ps
-csr_clk  TT                          517.8 ps      103             1.4 ps          111.1 ps
-csr_clk  FF                          407.6 ps      103             1.5 ps          111.1 ps
+clk      SS (0.63 V, 100 C)          748.3 ps      1,586           31.3 ps         55.6 ps
+clk      TT (0.70 V, 25 C)           551.4 ps      1,586           27.6 ps         55.6 ps
+clk      FF (0.77 V, 0 C)            439.9 ps      1,586           28.9 ps         55.6 ps
+csr_clk  SS                          749.2 ps      103             2.2 ps          111.1 ps
+csr_clk  TT                          552.7 ps      103             1.5 ps          111.1 ps
+csr_clk  FF                          435.2 ps      103             1.1 ps          111.1 ps
 =======  ==========================  ============  ==============  ==============  ========
 
-The csr_clk port registers sit within 7.1 ps of the clk port registers' mean
-at every corner. That offset is inside the block and is covered by its own
-timing, so the two pins must be driven with their rising edges aligned. The
-worst clock slew at a register pin is 34.9 ps at TT (signoff_all_2).
+The csr_clk port registers' mean lies within 4.7 ps of the clk port
+registers' mean at every corner (0.9 ps at SS, 1.3 ps at TT, 4.7 ps at FF).
+That offset is inside the block and is covered by its own timing, so the two
+pins must be driven with their rising edges aligned. The worst clock slew at a
+register pin is 33.7 ps at TT (signoff_all_4).
 
 2 Resets
 ========
@@ -124,10 +125,10 @@ axi\_             csr_clk  1,110 ps      1,110 ps
 
 In shift every port has 4.0 ns (40% of the 10 ns period). The budgets assume a
 BUFx4_ASAP7_75t_R driving each input and 5 fF on each output. At sign-off the
-block's side closes with setup +34.6 ps at SS (prs0_desc[18]) and hold +1.9 ps
-at FF (prs1_valid) on input paths, and with setup +249.7 ps at SS
-(clu0_rx_credit) and hold +47.3 ps at FF (axi_wready) on output paths
-(signoff_all_2).
+block's side closes with setup +33.9 ps at SS (prs1_desc[23]) and hold +10.4 ps
+at FF (prs1_valid) on input paths, and with setup +245.7 ps at SS
+(clu3_tx_side[0]) and hold +46.5 ps at FF (axi_wready) on output paths
+(signoff_all_4).
 
 4 Cluster links
 ===============
@@ -185,8 +186,8 @@ M9 straps, 1.8 um wide and running nearly the full height of the die, 53 on VDD 
 54 on VSS, a VDD and VSS pair every 5.6 um (signoff_all_2). A bump array on
 another grid needs the top's grid and drop analysis to be redone.
 
-In the lock storm the block draws 221.6 mW at SS, which is 352 mA at 0.63 V,
-or about 2.9 mA a VDD bump (signoff_all_2). The
+In the lock storm the block draws 223.4 mW at SS, which is 355 mA at 0.63 V,
+or about 3.0 mA a VDD bump (signoff_all_4). The
 static drop is limited to 3% of the supply on each rail at 1.25 times that
 power, measured from the bumps, so the package and the bumps themselves are
 outside it. The block's own share and its results are given in the
@@ -203,7 +204,7 @@ rising edges in shift. Clock gates take scan_en on their test enable.
 
 Each chain holds four of the slices' 64 chains and a sixteenth of the top's
 own flip-flops. The chains hold 8,016 to 8,018 flip-flops each (scan shift
-simulation of ``make checks`` in signoff_all_2), so a full load
+simulation of ``make checks`` in signoff_all_4), so a full load
 takes 8,018 shift cycles, 80.2 us at 100 MHz. The slice chains hold 1,658 or
 1,659 flip-flops each. The reset synchronizers and the SRAMs are outside the
 chains. The chain order is fixed by the flow after placement and is read from
@@ -248,9 +249,10 @@ at the top.
 
 The top's Liberty views were timed alone against sign-off's timing of the
 same layout at the worst arc of each port group, setup and hold, at SS and FF
-(run views_2). All agree within 1.2 ps, and no port of the views has negative
-slack with the budgets of section 3. Input hold at FF is the thinnest
-figure, with +1.9 ps at prs1_valid in sign-off and +0.8 ps in the view.
+(run views_4, on the layout of release 1.1). All agree within 1.4 ps, and no
+port of the views has negative slack with the budgets of section 3. Input
+hold at FF is the thinnest figure, with +10.4 ps at prs1_valid in sign-off and
++9.0 ps in the view.
 
 The SRAMs have no layout in the kit, so both GDS files hold them as empty
 cells named fakeram_256x128 and fakeram_256x64, which must be merged with the
@@ -259,9 +261,9 @@ kit has one set of extraction rules, so a single extraction serves the SS, TT
 and FF corners at both levels.
 
 Sign-off runs its DRC deck on sampled windows of the GDS, 614 of the top's
-3,069 and 49 of the slice's 242 (signoff_all_2), so a DRC run over the whole
-GDS remains to be done. Both levels gave SIGNOFF PASS in run signoff_all_2
-(commit 05f9b69).
+3,069 and 49 of the slice's 242 (signoff_all_4), so a DRC run over the whole
+GDS remains to be done. Both levels gave SIGNOFF PASS in release runs in
+signoff_all_4 (commit 0cbdf15, release 1.1).
 
 10 Estimates
 ============
@@ -274,7 +276,7 @@ The figures below rest on estimates.
   those corners.
 - The SRAM power is partly assumed. Sign-off adds 3.2 mW for each
   fakeram_256x128 and 1.8 mW for each fakeram_256x64 to the power that the
-  typical views state, 65.6 mW of the block's 221.6 mW (Wainfleet-POW
+  typical views state, 65.6 mW of the block's 223.4 mW (Wainfleet-POW
   Specification, section 5.3).
 - The power comes from a simulation without cell delays, so glitch power is
   left out, and each slice is counted at the power of the slice testbench's

@@ -486,7 +486,7 @@ bumps (6 columns of 20) and 114 VSS bumps (6 columns of 19) on the
 and its pads reach the straps on the die. Each 16 um pad covers two or three
 M9 straps of its net, and the top's drop analysis feeds those straps at points
 2 um apart under the pad (2,560 points on VDD and 2,432 on VSS in
-signoff_all_2).
+signoff_all_4).
 
 Every layer of the grid carries one VDD and one VSS strap in each pitch, as
 given below.
@@ -608,17 +608,18 @@ made up as below.
 =================================================  ========  =============================
 Part                                               Power     Run
 =================================================  ========  =============================
-Top's own cells in the lock-storm window           28.35 mW  signoff_all_2
-(leakage 0.82 mW)
-One slice in its workload run                      24.16 mW  signoff_all_2
+Top's own cells in the lock-storm window           30.14 mW  signoff_all_4
+(leakage 0.99 mW)
+One slice in its workload run                      24.16 mW  signoff_all_4
 Of that, standard cells                            8.22 mW   signoff_all_2
 Of that, three SRAMs as their views state          7.74 mW   signoff_all_2
 Of that, assumed SRAM power                        8.2 mW    signoff_all_2
-Eight slices                                       193.3 mW  signoff_all_2
-Block                                              221.6 mW  signoff_all_2
+Eight slices                                       193.3 mW  signoff_all_4
+Block                                              223.4 mW  signoff_all_4
 =================================================  ========  =============================
 
-The block draws 352 mA at 0.63 V. The power, and every drop derived from it,
+The block draws 355 mA at 0.63 V (release 1.0: 221.6 mW with the top's own
+cells at 28.35 mW, in signoff_all_2). The power, and every drop derived from it,
 is an estimate, because part of the SRAM power is assumed, the SRAM views are
 typical only, and the activity comes from a simulation without cell delays,
 which leaves glitch power out.
@@ -630,27 +631,28 @@ The static drop of each level is given below for each rail, at the workload's
 power and at 1.25 times it. The analysis is static, with ideal supplies at the
 feed points, so the drop scales linearly with the current. The column at 1.25
 times is therefore the simulated drop multiplied by 1.25. The sum adds the
-worst point of each level, although the two do not coincide (the top's lies at
-the clock root buffer in the west strip, at (39.8, 476.0) um, the slice's at
-its lock-table SRAM), so it bounds the drop seen by a cell inside a slice. All
-drops are estimates (section 5.3). The maps of this run are
-``runs/img/top_ir_vdd_signoff_all_2.png`` and the like for each level and rail.
+worst point of each level, although the two do not coincide (the top's lie at
+(303.3, 518.7) um on VDD, at the east edge, and at (40.0, 475.2) um on VSS, by
+the clock root in the west strip; the slice's at its lock-table SRAM), so it
+bounds the drop seen by a cell inside a slice. All drops are estimates
+(section 5.3). The maps of this run are
+``runs/img/top_ir_vdd_signoff_all_4.png`` and the like for each level and rail.
 
 =========  ====  ==============  ===============  ===============  ==============
 Level      Rail  Run             At the           At 1.25 times    Limit at 1.25
                                  workload's                        times
                                  power
 =========  ====  ==============  ===============  ===============  ==============
-pow_top    VDD   signoff_all_2   0.50% (3.12 mV)  0.62% (3.90 mV)  2.0%
-pow_top    VSS   signoff_all_2   0.76% (4.77 mV)  0.95% (5.96 mV)  2.0%
-pow_slice  VDD   signoff_all_2   0.33% (2.06 mV)  0.41% (2.58 mV)  1.0%
-pow_slice  VSS   signoff_all_2   0.32% (2.00 mV)  0.40% (2.50 mV)  1.0%
-Sum        VDD                   0.82% (5.18 mV)  1.03% (6.48 mV)  3.0% (18.9 mV)
-Sum        VSS                   1.07% (6.77 mV)  1.34% (8.46 mV)  3.0% (18.9 mV)
+pow_top    VDD   signoff_all_4   0.46% (2.89 mV)  0.57% (3.61 mV)  2.0%
+pow_top    VSS   signoff_all_4   0.74% (4.64 mV)  0.92% (5.80 mV)  2.0%
+pow_slice  VDD   signoff_all_4   0.33% (2.06 mV)  0.41% (2.58 mV)  1.0%
+pow_slice  VSS   signoff_all_4   0.32% (2.00 mV)  0.40% (2.50 mV)  1.0%
+Sum        VDD                   0.79% (4.95 mV)  0.98% (6.19 mV)  3.0% (18.9 mV)
+Sum        VSS                   1.05% (6.64 mV)  1.32% (8.30 mV)  3.0% (18.9 mV)
 =========  ====  ==============  ===============  ===============  ==============
 
-At 1.25 times the workload's power the larger sum, 1.34% on VSS, leaves
-10.4 mV of the 18.9 mV limit.
+At 1.25 times the workload's power the larger sum, 1.32% on VSS, leaves
+10.6 mV of the 18.9 mV limit.
 
 5.5 Tracks under the slice's straps
 -----------------------------------

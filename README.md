@@ -10,110 +10,123 @@ flow in sequence. It is built in ASAP7 at 900 MHz as two levels: `pow_slice`,
 hardened and placed eight times with three SRAMs each, and `pow_top`, a
 304.668 x 984.69 um block.
 
-<img src="doc/top_layout.png" alt="pow_top as signed off in signoff_all_2, commit 05f9b69" width="160">
+<img src="doc/top_layout.png" alt="pow_top as signed off in release 1.1 (signoff_all_4, commit 0cbdf15)" width="160">
 
 The specification, interface, integration notes, protocol models and review
 table are in `doc/` (reStructuredText). The run records are in `runs/`, with
 their table in `runs/index.rst`. The tools and their versions are in
 `tools/README.rst`.
 
-## Targets and results
+## Release 1.1
 
-Both levels were signed off at commit 05f9b69 by `make signoff` from a clean
-clone (run signoff_all_2): SIGNOFF PASS on `pow_slice` in a release run and
-on `pow_top` in a recorded run, with the project's own checks passing. The
-layouts are those built at c0056c6, unchanged by content since. Every figure
-below is from that run unless the source names another.
+Release 1.1 is commit 0cbdf15. `SIGNOFF_SLICE=release SIGNOFF_TOP=release
+make signoff` from a clean clone of that commit (run signoff_all_4) gave
+SIGNOFF PASS on `pow_slice` and on `pow_top`, both as release runs (the
+release bars: nothing open, every main figure within 2% of runs/signoff.csv),
+and every project step after them passed. The slice's layout is release
+1.0's (rebuilt at dba0373 byte for byte); the top's is new. Every figure
+below is from that run unless the source names another. The release runs
+compared their figures with runs/signoff.csv and could not write it: its top
+rows come from sign-off's recorded checks on the same layout (top_clocks_1),
+except the power row, which keeps release 1.0's 221.6 mW, 0.8% below the
+223.4 mW read here (signoff_all_4 gives each row's source).
+
+Release 1.0 is commit dba0373 (layouts signed off at 05f9b69 in signoff_all_2,
+top release run top_release_1). To rebuild it: check out dba0373 and run
+`SIGNOFF_TOP=release make signoff`. The flow's stages rerun by content and
+the GDS carries no time stamps, so an unchanged layout rebuilds byte for byte
+(repro_1, at 3a6f1cf); top_buffers_2 rebuilt the 1.0 top and read its repair
+counts again (23,353 and 72,490).
+
+What 1.1 changed against 1.0, at the top (the slice is unchanged):
+
+| Figure | Release 1.0 | Release 1.1 | Runs |
+|---|---|---|---|
+| Timing-repair cells, all | 23,353 | 19,411 | top_buffers_1, top_buffers_2, top_clocks_1 |
+| of them setup rebuffering | 8,888 | 0 | top_buffers_2 |
+| of them hold (flow and ECO) | 8,661 + 0 | 8,534 + 41 | top_buffers_2, top_slack_6 |
+| of them slew and load | 5,721 | 10,737 | top_buffers_2 |
+| of them setup remapping | 83 | 99 | top_buffers_2 |
+| Top standard cells after layout | 72,490 | 68,742 | top_buffers_2, top_clocks_1 |
+| Top cell area | 12,985 um2 | 13,241 um2 | signoff_all_2, signoff_all_4 |
+| Top's own power, lock storm at SS | 28.35 mW | 30.14 mW (aim missed) | top_buffers_2, signoff_all_4 |
+| Whole block's power, lock storm at SS | 221.6 mW | 223.4 mW (aim missed) | signoff_all_2, signoff_all_4 |
+| Setup at SS (sign-off) | +34.6 ps | +33.9 ps | signoff_all_2, signoff_all_4 |
+| Hold at FF (sign-off) | +1.9 ps | +9.5 ps | signoff_all_2, signoff_all_4 |
+| Static IR drop of the top, VDD / VSS | 0.50% / 0.76% | 0.46% / 0.74% | signoff_all_2, signoff_all_4 |
+| Wire length of the top | 1.695 m | 1.755 m | signoff_all_2, signoff_all_4 |
+| Hand-off SPEF and views | router's extraction | sign-off's extraction; group arcs within 1.4 ps of sign-off | views_1, views_4 |
+
+## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slice | 900 MHz, setup at SS, hold at FF | setup +54.7 ps, hold +11.5 ps | signoff_all_2, 05f9b69 |
-| Core clock, top | 900 MHz, setup at SS, hold at FF | setup +34.6 ps, hold +1.9 ps | signoff_all_2, 05f9b69 |
-| Flat timing across both levels | no negative slack | setup +28.6 ps at SS, hold +3.1 ps at FF (+11.9 ps between registers) | signoff_all_2, 05f9b69 |
-| Free-lock latency | at most 6 cycles | 6 | signoff_all_2 (slice bench, workload) |
-| Slice saturated rate | at least 0.5 a cycle | 0.500 | signoff_all_2 (slice bench, saturation) |
-| Lock-storm rate | at least 2.0 a cycle | 2.000 | signoff_all_2 (top bench, lock_storm) |
-| Static IR drop, slice share | 0.8% at the workload's power | 0.33% VDD, 0.32% VSS (estimate) | signoff_all_2, 05f9b69 |
-| Static IR drop, top share | 1.6% at the workload's power | 0.50% VDD, 0.76% VSS (estimate) | signoff_all_2, 05f9b69 |
-| Static IR drop, both levels at 1.25 times the power | 3% per rail | 1.03% VDD, 1.34% VSS (estimate) | signoff_all_2, specification 5.4 |
-| Power at SS, lock storm | (for IR) | 221.6 mW, of which slices 8 x 24.16 mW (estimate) | signoff_all_2, 05f9b69 |
-| Slice cells | 48,000 planned, 72,000 bar | 39,451 | signoff_all_2, 05f9b69 |
-| Top own cells after synthesis | 32,000 planned, 48,000 bar | 45,458 | signoff_all_2, 05f9b69 |
-| Top timing-repair cells after layout | aim of 20,000 | 23,353 (55,267 before) | top_buffers_1, c0056c6 |
-| Top timing-repair cells, main branch | aim of 20,000 | 19,411 (sign-off fails clocks by 0.5 ps) | top_buffers_2, signoff_all_3, 4914c03 |
+| Core clock, slice | 900 MHz, setup at SS, hold at FF | setup +54.7 ps, hold +11.5 ps | signoff_all_4, 0cbdf15 |
+| Core clock, top | 900 MHz, setup at SS, hold at FF | setup +33.9 ps, hold +9.5 ps | signoff_all_4, 0cbdf15 |
+| Flat timing across both levels | no negative slack | setup +30.4 ps at SS, hold +2.3 ps at FF (flat_hold_1 gives the cause of the lower hold) | signoff_all_4, 0cbdf15 |
+| Free-lock latency | at most 6 cycles | 6 | signoff_all_4 (slice bench, workload) |
+| Slice saturated rate | at least 0.5 a cycle | 0.500 | signoff_all_4 (slice bench, saturation) |
+| Lock-storm rate | at least 2.0 a cycle | 2.000 | signoff_all_4 (top bench, lock_storm) |
+| Static IR drop, slice share | 0.8% at the workload's power | 0.33% VDD, 0.32% VSS (estimate) | signoff_all_4, 0cbdf15 |
+| Static IR drop, top share | 1.6% at the workload's power | 0.46% VDD, 0.74% VSS (estimate) | signoff_all_4, 0cbdf15 |
+| Static IR drop, both levels at 1.25 times the power | 3% per rail | 0.98% VDD, 1.32% VSS (estimate) | signoff_all_4, specification 5.4 |
+| Power at SS, lock storm | (for IR) | 223.4 mW, of which slices 8 x 24.16 mW (estimate) | signoff_all_4, 0cbdf15 |
+| Slice cells | 48,000 planned, 72,000 bar | 39,451 | signoff_all_4, 0cbdf15 |
+| Top own cells after synthesis | 32,000 planned, 48,000 bar | 45,458 | signoff_all_4, 0cbdf15 |
+| Top timing-repair cells after layout | aim of 20,000 | 19,411 | top_clocks_1, 0cbdf15 layout |
+| Top's own power in the lock storm | aim: below release 1.0's 28.35 mW | 30.14 mW; best seen 29.28 mW on a layout that misses setup | signoff_all_4, top_power_1 |
+| Top hold at FF | aim of +5.0 ps | +9.5 ps | signoff_all_4, 0cbdf15 |
+| Top views against sign-off | 5 ps at each port group's worst arc | within 1.4 ps | views_4 |
 | Slice utilization | 54% | 55.5% (cells, taps, macros) | slice_signoff_1, e51a78b |
 | Slice outline | about 2:1, at least 92 um tall | 214.92 x 107.46 um core | slice_signoff_1, e51a78b |
-| Channels between slices | at most 12 um | 11.34 um | signoff_all_2 (check of channels) |
-| SLVT share | at most 28% | slice 5.0%, top 1.9% (final netlists) | signoff_all_2 (check-slvt) |
-| Line coverage | at least 90% | slice 100%, top 99.3% | signoff_all_2, 05f9b69 |
-| Mutants caught | 85% all, 70% control | slice 28 of 30, 17 of 20; top 27 of 30, 18 of 20 | signoff_all_2, mutants_4 |
+| Channels between slices | at most 12 um | 11.34 um | signoff_all_4 (check of channels) |
+| SLVT share | at most 28% | slice 5.0%, top 4.0% (final netlists) | signoff_all_4 (check-slvt) |
+| Line coverage | at least 90% | slice 100%, top 99.3% | signoff_all_4, 0cbdf15 |
+| Mutants caught | 85% all, 70% control | slice 28 of 30, 17 of 20; top 27 of 30, 18 of 20 | signoff_all_4 |
 
-The IR maps of that run are in `runs/img/*_ir_*_signoff_all_2.png`.
+The IR maps of that run are in `runs/img/*_ir_*_signoff_all_4.png`.
 
 ## Status
 
-Closed at 05f9b69 and recorded since:
+Closed in release 1.1 (0cbdf15):
 
-- Both levels signed off by one `make signoff` from a clean clone, and every
-  finding of the design review passes its run at that commit (review_1).
-- Layouts rebuild byte for byte from the committed files (repro_1); the GDS
-  carries no time stamps.
-- The top's timing-repair cells fell from 55,267 to 23,353, each class traced
-  to its cause (top_buffers_1).
-- Flat timing counts port budgets from the same reference registers as
-  sign-off and passes on every path.
-- The reference model is as exact as the interface, and the top bench checks
-  the ready list's order for atomic descriptors (mutants_4).
-- `make ci` passed from a clean clone with an empty HOME at 05f9b69 (12 of 12
-  steps, 14 minutes 49 seconds).
-
-Work toward release 1.1, on the main branch since release 1.0:
-
+- Both levels signed off by one `make signoff` from a clean clone, with both
+  sign-off runs under the release bars (signoff_all_4), and every finding of
+  the design review passes its run at that commit (review_2).
 - The hand-off SPEF of both levels comes from the flow's extract stage, which
   writes sign-off's own extraction byte for byte but the date line, and the
-  Liberty views are built on it. On the release-1.0 top the views agreed with
-  sign-off within 1.2 ps at the worst arc of every port group at SS and FF
-  (views_2).
+  Liberty views are built on it. The top's views agree with sign-off within
+  1.4 ps at the worst arc of every port group at SS and FF, with no negative
+  slack (views_4; integration notes, section 9).
 - The top's repair was reworked class by class (top_buffers_2): setup by
   sizing first, hold on estimated wires only beyond -15 ps, scan leaves
-  ordered by clock arrival. At commit 4914c03 the final top carries 19,411
-  timing-repair cells (23,353 at release 1.0) and 68,742 standard cells
-  (72,490), with setup rebuffering gone and slew buffers nearly doubled.
-- Sign-off's slack check on that top before its hold ECO failed only hold at
-  FF, -4.8 ps on the register bus crossing from csr_clk, which the router's
-  extraction had read at +15.2 ps. The ECO of 41 buffers listed from that run
-  is in the flow (top_slack_6).
-- `make signoff` from a clean clone of 4914c03 (signoff_all_3): SIGNOFF PASS
-  on `pow_slice`, and on `pow_top` 28 checks passed with setup +33.5 ps at
-  SS, hold +9.5 ps at FF, static drop 0.46% VDD and 0.74% VSS, but clocks
-  failed (below). The top's views agree with that run within 1.5 ps at the
-  worst arc of every port group at SS and FF (views_3).
-- `make ci` passed from a clean clone with an empty HOME at 4914c03 (12 of 12
-  steps, 892 s).
-
-Release 1.0 is commit dba0373: the layouts that signoff_all_2 signed off at
-05f9b69, with the top's recorded figures. The top's release run
-(`signoff run signoff/pow_top.toml --release`, top_release_1) gave SIGNOFF
-PASS at dba0373, and the slice's release run was its run in signoff_all_2 at
-05f9b69; the two commits differ only in records, documents and the script
-that compares the top's views with sign-off (views_1).
-`signoff/pending` holds one row, the top's clock-pin slew at TT of
-signoff_all_3 (60.5 ps against 60 ps). The items below are open.
+  ordered by clock arrival, a hold ECO of 41 buffers from sign-off's slack
+  tables (top_slack_6). Timing-repair cells fell from 23,353 to 19,411 (aim
+  20,000), standard cells from 72,490 to 68,742, and hold at FF rose from
+  +1.9 ps to +9.5 ps (aim +5.0 ps).
+- The route stage moves a port register up its clock tree only beyond 45 ps
+  late, which ended the clock-pin slew miss of signoff_all_3 (60.5 ps against
+  60 ps; now 33.7 ps) (top_clocks_1).
+- `make ci` passed from a clean clone with an empty HOME at 0cbdf15 (12 of 12 steps, 15 minutes 19 seconds; review_2).
+- Flat timing reads hold at FF 11.9 ps below sign-off on the register bus
+  crossing from csr_clk (+2.3 ps against +14.2 ps at
+  u_csr_bridge.bus_wdata[22]) because the flow's tool times the shared-net
+  inputs of one OA222x2 as switching together, which sign-off's timer does
+  not (flat_hold_1). The flat check keeps the more pessimistic reading.
+- signoff/pending is empty.
 
 Open items:
 
-- The top of 4914c03 fails sign-off's clocks check: the clock-pin slew at TT
-  reads 60.5 ps against 60 ps at u_csr_bus.down_addr[36], a scan chain's head
-  that the route stage's port-register balancing moved onto a branch net of
-  the tree (signoff_all_3). The fix is in the balancing step, then a new
-  layout and sign-off. Release 1.1 also needs release runs of both levels at
-  one commit.
-- The top's own power in the lock storm rose from 28.35 mW to 30.14 mW
-  (223.4 mW in all), because sizing first keeps slew buffers and sizes up
-  logic (top_buffers_2). The aim of less power than release 1.0 is missed.
-- Flat timing reads hold at FF 11.9 ps below sign-off on the register bus
-  crossing (+1.1 ps at u_csr_bridge.bus_wdata[22]); the cause was not traced
-  (top_slack_6).
+- The top's own power in the lock storm is 30.14 mW against 28.35 mW at
+  release 1.0 (223.4 mW against 221.6 mW in all), so the aim of less power
+  than release 1.0 is missed after three attempts: sizing first
+  (top_buffers_2), power recovery at the route stage, which changed no cell,
+  and slack spent for area and power from placement on, which reached
+  29.28 mW and 14,661 repair cells but missed setup by 6.7 ps at the
+  u_ingress.pair_key inputs (top_power_1). Sign-off's power table puts
+  14.4 mW in flip-flops and clock buffers, which sizing does not change, and
+  10.2 mW in the slew and load buffers on the long nets between the slices
+  and the ports.
 - Clocking the top's input registers early did not hold after routing
   (top_buffers_2, H1), and the dispatch queues' entries keep some 3,500 hold
   cells against the skew between their gated branches.
@@ -122,8 +135,6 @@ Open items:
   port and the logic that serves only it should be removed from the slice.
   That change needs a new layout and sign-off of both levels and has not been
   made.
-- Hold at FF on the release-1.0 top is +1.9 ps at sign-off (prs1_valid), a
-  thin margin.
 - Mutant survivors stay listed: top 2, 6 and 26 were shown equivalent at the
   top's ports (mutants_4), 91 and 94 stand as mutants_3 describes them; the
   slice's survivors 0, 4, 90, 95 and 109 as its runs list them.
@@ -131,6 +142,10 @@ Open items:
   the slice's 242); a run over the whole GDS has not been done.
 - A slice's power is counted from the slice bench's own workload run, not
   from its activity in the lock storm.
+- scripts/reference_arrivals.tcl, scripts/flat_timing.tcl and
+  scripts/port_reference.tcl each repeat the same input check and LEF and
+  Liberty reading, and `pin_clock_arrival`, which flow/lib/scan.tcl calls,
+  is defined in the top's setup.tcl; both belong in shared files.
 
 ## Use
 
