@@ -25,7 +25,7 @@ pow_top,exceptions,5
 pow_top,hold_slack_ns,0.009503
 pow_top,max_delays_ns,13.333
 pow_top,period_ns,1.111
-pow_top,power_mw,221.595
+pow_top,power_mw,223.381
 pow_top,setup_slack_ns,0.033898
 pow_top,synth_cells,45477
 pow_top,timed_endpoints,95726

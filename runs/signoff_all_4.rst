@@ -94,5 +94,10 @@ passed (record 16 of 16 and 19 of 19). A release run here takes no
 release 1.0's, which this run read again unchanged. Its top rows for cell
 area, wire length, setup and hold come from top_clocks_1's ``--only ...
 --record`` run on the same layout and equal this run's figures; its power row
-is release 1.0's 221.595 mW, since a run of the top alone counts no slice
+was release 1.0's 221.595 mW, since a run of the top alone counts no slice
 power. This run read 223.4 mW, 0.8% above it.
+
+After this run, ``signoff run signoff/pow_top.toml --only power --record -j 8``
+in the same clone and build folder, with this run's slice report in place,
+read the top at 223.381 mW with each slice at its own run's 24.16 mW (power 4
+of 4 items, 12 minutes) and wrote that row; it was committed after 0cbdf15.

@@ -26,10 +26,11 @@ release bars: nothing open, every main figure within 2% of runs/signoff.csv),
 and every project step after them passed. The slice's layout is release
 1.0's (rebuilt at dba0373 byte for byte); the top's is new. Every figure
 below is from that run unless the source names another. The release runs
-compared their figures with runs/signoff.csv and could not write it: its top
-rows come from sign-off's recorded checks on the same layout (top_clocks_1),
-except the power row, which keeps release 1.0's 221.6 mW, 0.8% below the
-223.4 mW read here (signoff_all_4 gives each row's source).
+compared their figures with runs/signoff.csv at 0cbdf15 (the top's rows from
+sign-off's recorded checks on the same layout in top_clocks_1, its power row
+still release 1.0's 221.6 mW) and could not write it. A recorded power check
+on the release build at 0cbdf15 then wrote the power row, 223.38 mW, equal to
+the release run's (signoff_all_4 gives each row's source).
 
 Release 1.0 is commit dba0373 (layouts signed off at 05f9b69 in signoff_all_2,
 top release run top_release_1). To rebuild it: check out dba0373 and run
