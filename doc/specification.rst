@@ -632,8 +632,9 @@ power and at 1.25 times it. The analysis is static, with ideal supplies at the
 feed points, so the drop scales linearly with the current. The column at 1.25
 times is therefore the simulated drop multiplied by 1.25. The sum adds the
 worst point of each level, although the two do not coincide (the top's lie at
-(303.3, 518.7) um on VDD, at the east edge, and at (40.0, 475.2) um on VSS, by
-the clock root in the west strip; the slice's at its lock-table SRAM), so it
+(303.3, 518.7) um on VDD, at the east edge, and at (40.0, 475.2) um on VSS,
+within 1 um of release 1.0's worst point at the clock root buffer in the west
+strip; the slice's at its lock-table SRAM), so it
 bounds the drop seen by a cell inside a slice. All drops are estimates
 (section 5.3). The maps of this run are
 ``runs/img/top_ir_vdd_signoff_all_4.png`` and the like for each level and rail.

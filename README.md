@@ -108,7 +108,8 @@ Closed in release 1.1 (0cbdf15):
 - The route stage moves a port register up its clock tree only beyond 45 ps
   late, which ended the clock-pin slew miss of signoff_all_3 (60.5 ps against
   60 ps; now 33.7 ps) (top_clocks_1).
-- `make ci` passed from a clean clone with an empty HOME at 0cbdf15 (12 of 12 steps, 15 minutes 19 seconds; review_2).
+- `make ci` passed from a clean clone with an empty HOME at 0cbdf15 (12 of
+  12 steps, 15 minutes 19 seconds; review_2).
 - Flat timing reads hold at FF 11.9 ps below sign-off on the register bus
   crossing from csr_clk (+2.3 ps against +14.2 ps at
   u_csr_bridge.bus_wdata[22]) because the flow's tool times the shared-net
