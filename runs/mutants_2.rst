@@ -32,7 +32,8 @@ Check                                         Run                   Catches
 ============================================  ====================  ==========
 a second AXI read presented behind the first  csr                   13
 may not be accepted until the first
-response is taken, and both return their data
+response is taken, and both return their
+data
 HOLDER read for entries 40 to 47 of every     hot_slice             0
 slice, and 32 to 39 after a core reset
 released on the other csr_clk phase, against

@@ -42,8 +42,8 @@ standard cells of the top's own        144,024           104,139                
 design area                            209,927 um2       206,629 um2             206,661 um2
 setup and hold, finish stage           +15.3, +10.1 ps   +16.1, +7.7 ps          +25.5, +8.8 ps
 port registers from their mean, SS     -25.9..+18.7 ps   -28.3..+24.1 ps         -29.1..+28.5 ps
-sign-off slack                         see top_signoff_3 hold -0.5 ps, 1 end     hold -7.1 ps, 12 ends
-sign-off electrical                    see top_signoff_3 3 ports unbuffered      pass
+sign-off slack                         top_signoff_3     hold -0.5 ps, 1 end     hold -7.1 ps, 12 ends
+sign-off electrical                    top_signoff_3     3 ports unbuffered      pass
 =====================================  ================  ======================  ======================
 
 The strips alone, before the regrouping was written, raised the links inside
