@@ -25,7 +25,8 @@ signoff:
 	scripts/signoff_all.sh
 
 # Project simulations
-SLICE_RUNS := workload saturation collisions credits_starved reset csr model_cases every_entry
+SLICE_RUNS := workload saturation collisions credits_starved reset csr model_cases every_entry \
+              ordered_retire retire_order
 TOP_RUNS   := lock_storm hot_slice egress_backpressure csr full_tables resets random_start
 
 sim: sim-slice sim-top

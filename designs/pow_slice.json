@@ -47,7 +47,9 @@
       "+test=reset",
       "+test=csr",
       "+test=model_cases",
-      "+test=every_entry"
+      "+test=every_entry",
+      "+test=ordered_retire",
+      "+test=retire_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,7 +83,6 @@ package pow_ref_pkg;
     int                entry;
     bit                entry_known;
     longint            start;
-    longint            last_lookup = -1;
     longint            empty_at = -1;
     int                next_seq;
 
@@ -145,17 +144,23 @@ package pow_ref_pkg;
   //   final_check()                       nothing lost, duplicated or held
   //   idle(), flow_busy(key), outstanding_count(), pending_count()
   //   Counters: arrivals, dispatches, releases, completions, egresses (the
-  //   accepted ones, as the slice counts them), errors, checks.
+  //   accepted ones, as the slice counts them), errors, checks, and
+  //   ordered_retires (ordered flows retired at their last pop).
   //
   // At the slice's ports the bench reports every lookup, and cycle counts
-  // the slice's own cycles, so the model runs the lookup loop in step with
-  // the slice. An arrival hits while its key holds a CAM entry, including
-  // the write-back cycle, where the hit cancels the retire. A miss reads the
-  // lock-table row as every retire decided before its lookup left it. A
-  // release that leaves its flow without a waiter retires it in its own
-  // lookup. Otherwise, in each completion slot, the lowest entry of an
-  // ordered flow whose reorder list emptied before that slot retires. The
-  // row and the entry are written back in the next cycle.
+  // the slice's own cycles, so the model runs the lookup loop cycle by cycle.
+  // An arrival hits while its key holds a CAM entry, including the write-back
+  // cycle, where the hit cancels the retire. A miss reads the lock-table row
+  // as every retire decided before its lookup left it. A release that leaves
+  // its flow without a waiter retires it in its own lookup, and an ordered
+  // flow retires in the completion slot whose pop empties its reorder list.
+  // The row and the entry are written back in the next cycle. One slot
+  // retires at most one flow, so a last pop in a slot whose release retires,
+  // or in an arrival slot, is a failure.
+  //
+  // A pop shows on egr_valid two cycles later, so the loop runs LOOP_LAG
+  // cycles behind the ports. Lookups still come before their dispatches,
+  // which are at least four cycles later.
   //
   // Behind the top the lookups are hidden and no sequence number is seen.
   // There an entry is held while a release or a completion of its flow has
@@ -176,6 +181,7 @@ package pow_ref_pkg;
     int     releases;
     int     completions;
     int     egresses;
+    int     ordered_retires;
 
     pow_ref_flow       flows[logic [KEY_W-1:0]];
     logic [KEY_W-1:0]  pending_keys[logic [DESC_W-1:0]][$];
@@ -189,13 +195,23 @@ package pow_ref_pkg;
     logic [DESC_W-1:0] unadmitted_desc[$];
     logic [KEY_W-1:0]  lookup_key[$];
     logic [DESC_W-1:0] lookup_desc[$];
+    longint            lookup_at[$];
     bit                cpl_release[$];
     bit                cpl_accepted[$];
     logic [KEY_W-1:0]  cpl_key[$];
-    bit                cpl_looked_up;
-    bit                cpl_looked_release;
-    bit                cpl_looked_accepted;
-    logic [KEY_W-1:0]  cpl_looked_key;
+
+    // Completions looked up, by slot, for the lookup loop
+    longint            looked_slot[$];
+    bit                looked_release[$];
+    bit                looked_accepted[$];
+    logic [KEY_W-1:0]  looked_key[$];
+
+    // Flows whose reorder list a pop emptied, by the cycle of that pop
+    logic [KEY_W-1:0]  emptied[longint][$];
+
+    // Lookup loop position
+    localparam int     LOOP_LAG = 2;
+    longint            loop_cycle;
 
     // Lock table
     bit                row_valid[256];
@@ -230,18 +246,24 @@ package pow_ref_pkg;
       unadmitted_desc.delete();
       lookup_key.delete();
       lookup_desc.delete();
+      lookup_at.delete();
       cpl_release.delete();
       cpl_accepted.delete();
       cpl_key.delete();
-      cpl_looked_up = 0;
+      looked_slot.delete();
+      looked_release.delete();
+      looked_accepted.delete();
+      looked_key.delete();
+      emptied.delete();
       foreach (row_valid[r]) row_valid[r] = 0;
-      retiring    = 0;
-      cycle       = 0;
-      arrivals    = 0;
-      dispatches  = 0;
-      releases    = 0;
-      completions = 0;
-      egresses    = 0;
+      retiring        = 0;
+      cycle           = 0;
+      arrivals        = 0;
+      dispatches      = 0;
+      releases        = 0;
+      completions     = 0;
+      egresses        = 0;
+      ordered_retires = 0;
     endfunction
 
     function pow_ref_flow flow(logic [KEY_W-1:0] key);
@@ -256,27 +278,36 @@ package pow_ref_pkg;
     // ------------------------------------------------------------------------
     function void tick();
       if (slice_ports) begin
-        if (cycle % 2 == 0) begin
-          complete_lookup(cycle - 1);
-          decide_retire(cycle - 1);
+        loop_cycle = cycle - LOOP_LAG;
+        if (loop_cycle >= 0 && loop_cycle % 2 == 0) begin
+          complete_lookup(loop_cycle - 1);
+          pop_retire(loop_cycle - 1);
           if (retiring) write_row(retire_flow.key, retire_seq);
-          arrival_lookup();
-          if (retiring) finish_retire();
-        end else if (lookup_key.size() != 0) begin
-          fail($sformatf("arrival of flow %h looked up in odd cycle %0d", lookup_key[0], cycle));
-          lookup_key.delete();
-          lookup_desc.delete();
+          arrival_lookup(loop_cycle);
+          if (retiring) finish_retire(loop_cycle);
+          even_pops(loop_cycle);
+        end else if (loop_cycle >= 0 && lookup_at.size() != 0 && lookup_at[0] == loop_cycle) begin
+          fail($sformatf("arrival of flow %h looked up in odd cycle %0d", lookup_key[0], loop_cycle));
+          void'(lookup_key.pop_front());
+          void'(lookup_desc.pop_front());
+          void'(lookup_at.pop_front());
         end
       end
       cycle++;
     endfunction
 
     function void complete_lookup(longint slot_cycle);
-      pow_ref_flow f;
-      if (!cpl_looked_up) return;
-      cpl_looked_up = 0;
-      if (!cpl_looked_release || !cpl_looked_accepted) return;
-      f = flow(cpl_looked_key);
+      pow_ref_flow      f;
+      bit               is_release;
+      bit               accepted;
+      logic [KEY_W-1:0] key;
+      if (looked_slot.size() == 0 || looked_slot[0] != slot_cycle) return;
+      void'(looked_slot.pop_front());
+      is_release = looked_release.pop_front();
+      accepted   = looked_accepted.pop_front();
+      key        = looked_key.pop_front();
+      if (!is_release || !accepted) return;
+      f = flow(key);
       if (!f.looked_up_by(slot_cycle - 1)) begin
         retiring      = 1;
         retire_flow   = f;
@@ -285,21 +316,47 @@ package pow_ref_pkg;
       end
     endfunction
 
-    function void decide_retire(longint slot_cycle);
-      pow_ref_flow pick;
-      if (retiring) return;
-      foreach (flows[k]) begin
-        pow_ref_flow f = flows[k];
-        if (f.in_flight && f.ordered && f.entry_known && f.empty_at >= 0 && f.empty_at <= slot_cycle &&
-            f.last_lookup < f.empty_at && (pick == null || f.entry < pick.entry)) begin
-          pick = f;
+    // Last pop of an ordered flow in a completion slot
+    function void pop_retire(longint slot_cycle);
+      pow_ref_flow      f;
+      logic [KEY_W-1:0] keys[$];
+      if (!emptied.exists(slot_cycle)) return;
+      keys = emptied[slot_cycle];
+      emptied.delete(slot_cycle);
+      foreach (keys[i]) begin
+        f = flows[keys[i]];
+        if (!f.in_flight || f.empty_at != slot_cycle) continue;
+        if (retiring) begin
+          // Retire it in the next slot, as a held pop would have, so that
+          // one fault gives one failure
+          fail($sformatf("flow %h emptied its reorder list in completion slot %0d, which also retires flow %h",
+                         f.key, slot_cycle, retire_flow.key));
+          f.empty_at = slot_cycle + 2;
+          emptied[slot_cycle + 2].push_back(f.key);
+        end else begin
+          retiring      = 1;
+          retire_flow   = f;
+          retire_seq    = f.next_seq;
+          retire_cancel = 0;
+          ordered_retires++;
         end
       end
-      if (pick != null) begin
-        retiring      = 1;
-        retire_flow   = pick;
-        retire_seq    = pick.next_seq;
-        retire_cancel = 0;
+    endfunction
+
+    // A last pop in an arrival slot, unless that slot's arrival continued
+    // the flow
+    function void even_pops(longint slot_cycle);
+      pow_ref_flow      f;
+      logic [KEY_W-1:0] keys[$];
+      if (!emptied.exists(slot_cycle)) return;
+      keys = emptied[slot_cycle];
+      emptied.delete(slot_cycle);
+      foreach (keys[i]) begin
+        f = flows[keys[i]];
+        if (!f.in_flight || f.empty_at != slot_cycle) continue;
+        fail($sformatf("flow %h emptied its reorder list in arrival slot %0d", f.key, slot_cycle));
+        f.empty_at = slot_cycle + 1;
+        emptied[slot_cycle + 1].push_back(f.key);
       end
     endfunction
 
@@ -309,14 +366,14 @@ package pow_ref_pkg;
       row_seq[key[ROW_W-1:0]]   = seq;
     endfunction
 
-    function void arrival_lookup();
+    function void arrival_lookup(longint at);
       pow_ref_flow f;
       int          seq;
       int          row;
       int          index;
-      if (lookup_key.size() == 0) return;
-      if (lookup_key.size() > 1) begin
-        fail($sformatf("%0d arrivals looked up in cycle %0d", lookup_key.size(), cycle));
+      if (lookup_at.size() == 0 || lookup_at[0] != at) return;
+      if (lookup_at.size() > 1 && lookup_at[1] == at) begin
+        fail($sformatf("two arrivals looked up in cycle %0d", at));
       end
       f = flow(lookup_key[0]);
       index = -1;
@@ -331,8 +388,9 @@ package pow_ref_pkg;
       end else if (index != 0 && f.pending_lookup[index - 1] < 0) begin
         fail($sformatf("flow %h descriptor %h looked up ahead of an older one", f.key, lookup_desc[0]));
       end
-      lookup_key.delete();
-      lookup_desc.delete();
+      void'(lookup_key.pop_front());
+      void'(lookup_desc.pop_front());
+      void'(lookup_at.pop_front());
 
       if (f.in_flight) begin
         seq = f.next_seq;
@@ -342,18 +400,17 @@ package pow_ref_pkg;
         seq = (row_valid[row] && row_tag[row] == f.key[KEY_W-1:ROW_W]) ? row_seq[row] : 0;
         f.in_flight   = 1;
         f.entry_known = 0;
-        f.start     = cycle;
-        f.empty_at  = -1;
+        f.start       = at;
       end
-      f.next_seq    = (seq + 1) % (1 << SEQ_W);
-      f.last_lookup = cycle;
+      f.empty_at = -1;
+      f.next_seq = (seq + 1) % (1 << SEQ_W);
       if (index >= 0) begin
-        f.pending_lookup[index] = cycle;
+        f.pending_lookup[index] = at;
         f.pending_seq[index]    = seq;
       end
     endfunction
 
-    function void finish_retire();
+    function void finish_retire(longint at);
       pow_ref_flow f = retire_flow;
       retiring = 0;
       if (retire_cancel) return;
@@ -361,7 +418,7 @@ package pow_ref_pkg;
       f.empty_at  = -1;
       if (f.entry_known) begin
         if (entry_owner.exists(f.entry) && entry_owner[f.entry] == f.key) entry_owner.delete(f.entry);
-        entry_free_at[f.entry] = cycle;
+        entry_free_at[f.entry] = at;
       end
       f.entry_known = 0;
     endfunction
@@ -392,6 +449,7 @@ package pow_ref_pkg;
       end
       lookup_key.push_back(unadmitted.pop_front());
       lookup_desc.push_back(unadmitted_desc.pop_front());
+      lookup_at.push_back(cycle);
     endfunction
 
     function void completion_lookup();
@@ -401,11 +459,15 @@ package pow_ref_pkg;
       end
       if (cycle % 2 != 0) begin
         fail($sformatf("completion looked up in even cycle %0d", cycle - 1));
+        void'(cpl_release.pop_front());
+        void'(cpl_accepted.pop_front());
+        void'(cpl_key.pop_front());
+        return;
       end
-      cpl_looked_up       = 1;
-      cpl_looked_release  = cpl_release.pop_front();
-      cpl_looked_accepted = cpl_accepted.pop_front();
-      cpl_looked_key      = cpl_key.pop_front();
+      looked_slot.push_back(cycle - 1);
+      looked_release.push_back(cpl_release.pop_front());
+      looked_accepted.push_back(cpl_accepted.pop_front());
+      looked_key.push_back(cpl_key.pop_front());
     endfunction
 
     function void queue_completion(bit is_release, bit accepted, logic [KEY_W-1:0] key);
@@ -648,9 +710,11 @@ package pow_ref_pkg;
         slot_owner.delete(rec.slot);
       end
 
-      // The slice read the slot two cycles before egr_valid
-      if (slice_ports && f.outstanding.size() == 0 && !f.looked_up_by(cycle - 2)) begin
-        f.empty_at = cycle - 1;
+      // The slice popped the head two cycles before egr_valid, and an
+      // arrival looked up before the pop had linked its slot
+      if (slice_ports && f.outstanding.size() == 0 && !f.looked_up_by(cycle - 3)) begin
+        f.empty_at = cycle - 2;
+        emptied[cycle - 2].push_back(key);
       end
     endfunction
 

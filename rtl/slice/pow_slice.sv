@@ -130,7 +130,7 @@ module pow_slice
   logic               cpl_head_release;
   logic [ENTRY_W-1:0] cpl_head_entry;
   logic [SLOT_W-1:0]  cpl_head_slot;
-  logic [DESC_W-1:0]  cpl_head_desc;
+  logic [DESC_W-1:0]  cpl_last_desc;
   logic               slot_outstanding;
   logic [WQ_W-1:0]    wait_head;
   logic [WQ_W-1:0]    wait_head_next;
@@ -141,6 +141,7 @@ module pow_slice
   logic               release_error;
   logic               completion_accept;
   logic               completion_error;
+  logic               rob_write;
 
   logic               ready_go;
   logic               queue_read;
@@ -203,7 +204,7 @@ module pow_slice
     .head_release (cpl_head_release),
     .head_entry   (cpl_head_entry),
     .head_slot    (cpl_head_slot),
-    .head_desc    (cpl_head_desc)
+    .last_desc    (cpl_last_desc)
   );
 
   pow_slice_lookup #(
@@ -296,6 +297,7 @@ module pow_slice
     .cpl_slot                (cpl_head_slot),
     .completion_accept       (completion_accept),
     .slot_outstanding        (slot_outstanding),
+    .rob_write               (rob_write),
     .credit_available        (credit_available),
     .ready_empty             (ready_empty),
     .ready_go                (ready_go),
@@ -353,7 +355,8 @@ module pow_slice
     .scan_en                 (scan_en),
     .completion_accept       (completion_accept),
     .cpl_slot                (cpl_head_slot),
-    .cpl_desc                (cpl_head_desc),
+    .cpl_desc                (cpl_last_desc),
+    .rob_write               (rob_write),
     .egress_pick             (egress_pick),
     .egress_pop              (egress_pop),
     .egress_slot             (egress_slot),

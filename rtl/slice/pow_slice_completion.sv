@@ -22,13 +22,16 @@ module pow_slice_completion
   output logic               head_release,
   output logic [ENTRY_W-1:0] head_entry,
   output logic [SLOT_W-1:0]  head_slot,
-  output logic [DESC_W-1:0]  head_desc
+
+  // Descriptor of the completion looked up in the last slot
+  output logic [DESC_W-1:0]  last_desc
 );
 
   localparam int DEPTH = CPL_CREDITS;
 
   logic [1:0]         write_pointer;
   logic [1:0]         read_pointer;
+  logic [1:0]         last_pointer;
   logic [2:0]         count;
   logic               accepted;
   logic [DEPTH-1:0]   desc_clk;
@@ -75,7 +78,16 @@ module pow_slice_completion
   assign head_release = release_slot[read_pointer];
   assign head_entry   = entry_slot[read_pointer];
   assign head_slot    = slot_slot[read_pointer];
-  assign head_desc    = desc_slot[read_pointer];
+
+  // The reorder write follows in the next cycle. A new completion can reuse
+  // the slot no earlier than the edge that ends that cycle.
+  assign last_desc = desc_slot[last_pointer];
+
+  always_ff @(posedge clk) begin
+    if (head_go) begin
+      last_pointer <= read_pointer;
+    end
+  end
 
   // Pointers
   always_ff @(posedge clk) begin

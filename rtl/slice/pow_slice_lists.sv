@@ -41,6 +41,7 @@ module pow_slice_lists
   input  logic [SLOT_W-1:0]  cpl_slot,
   input  logic               completion_accept,
   output logic               slot_outstanding,
+  input  logic               rob_write,
 
   // Work-queue reads for dispatch
   input  logic               credit_available,
@@ -290,7 +291,7 @@ module pow_slice_lists
   logic [SLOT_W-1:0] pick_any;
   logic [SLOT_W-1:0] pick_upper;
   logic [SLOT_W-1:0] pick;
-  logic              rob_write_cycle;
+  logic              last_pop_slot;
   logic [WQ_W-1:0]   egress_next;
 
   // Slots above the last pick, from a compare of the upper and lower halves
@@ -334,13 +335,15 @@ module pow_slice_lists
 
   assign pick = candidate_upper_any ? pick_upper : pick_any;
 
-  // The reorder SRAM takes a completion write in its odd cycle first
-  assign rob_write_cycle = cpl_go && !cpl_release;
-  assign egress_pop      = egress_valid && !rob_write_cycle;
-  assign egress_pick     = candidate_any && egress_credit_available && (!egress_valid || egress_pop);
-  assign egress_slot     = egress_slot_q;
-  assign egress_entry    = entry_of[egress_slot_q];
-  assign egress_next     = rob_next[egress_slot_q];
+  // A pop that empties its flow's list retires the flow, so it waits for a
+  // completion slot that holds no release, which leaves one retire a slot.
+  // Other pops give way to the reorder write, which uses only even cycles.
+  assign last_pop_slot = !even_cycle && !(cpl_go && cpl_release);
+  assign egress_pop    = egress_valid && (egress_last ? last_pop_slot : !rob_write);
+  assign egress_pick   = candidate_any && egress_credit_available && (!egress_valid || egress_pop);
+  assign egress_slot   = egress_slot_q;
+  assign egress_entry  = entry_of[egress_slot_q];
+  assign egress_next   = rob_next[egress_slot_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -243,23 +243,30 @@ module pow_slice_lookup
   assign ready_kind = side_kind;
 
   // ==========================================================================
-  // Egress select: tail and link of the flow whose head leaves
+  // Egress select: link of the flow whose head leaves, and whether it is the
+  // flow's last slot
   // ==========================================================================
   logic [IN_FLIGHT-1:0] egress_select;
-  logic [WQ_W-1:0]      egress_tail;
+  logic [IN_FLIGHT-1:0] tail_hit;
   logic                 egress_key_bit;
 
   always_comb begin
-    egress_tail    = '0;
     egress_key_bit = 1'b0;
     for (int e = 0; e < IN_FLIGHT; e++) begin
       egress_select[e] = egress_pop && (egress_entry == ENTRY_W'(e));
-      egress_tail      = egress_tail | (list_tail[e] & {WQ_W{egress_select[e]}});
       egress_key_bit   = egress_key_bit | (key[e][EGR_LINK_BIT] & egress_select[e]);
     end
   end
 
-  assign egress_last = (egress_tail == egress_slot);
+  // A live slot is the tail of at most one open reorder list, so the tails are
+  // compared with the slot in parallel instead of through its entry
+  always_comb begin
+    for (int e = 0; e < IN_FLIGHT; e++) begin
+      tail_hit[e] = key[e][KEY_W-1] && !list_empty[e] && (list_tail[e] == egress_slot);
+    end
+  end
+
+  assign egress_last = |tail_hit;
   assign egress_link = egress_key_bit;
 
   // ==========================================================================
@@ -286,7 +293,6 @@ module pow_slice_lookup
   logic                 to_queue;
   logic                 append;
   logic                 list_open;
-  logic                 egress_collision;
   logic [PENDING_W-1:0] arrival_pending;
   logic [IN_FLIGHT-1:0] arrival_write;
 
@@ -326,9 +332,6 @@ module pow_slice_lookup
   assign append       = kind || queue_wait;
   assign list_open    = hit && !select_empty;
 
-  // The egress may remove the flow's last slot in this same cycle
-  assign egress_collision = egress_last && (|(egress_select & hit_vector));
-
   assign arrival_pending = select_pending + PENDING_W'(to_queue);
 
   always_comb begin
@@ -342,7 +345,7 @@ module pow_slice_lookup
   assign link_wait        = arrival_valid && queue_wait && list_open;
   assign link_order       = arrival_valid && kind && list_open;
   assign link_address     = select_tail;
-  assign head_set         = arrival_valid && kind && (!list_open || egress_collision);
+  assign head_set         = arrival_valid && kind && !list_open;
 
   // ==========================================================================
   // Completion decision and modify
@@ -372,40 +375,20 @@ module pow_slice_lookup
   assign release_write = cpl_select & {IN_FLIGHT{release_accept}};
 
   // ==========================================================================
-  // Retire: picked in an odd cycle and written back in the next
+  // Retire: decided in the completion slot and written back in the next cycle
   // ==========================================================================
-  logic [IN_FLIGHT-1:0] idle;
-  logic                 idle_any;
-  logic [ENTRY_W-1:0]   idle_index;
-  logic [IN_FLIGHT-1:0] idle_first;
   logic                 release_retire;
+  logic                 order_retire;
   logic [IN_FLIGHT-1:0] retire_pick;
   logic [KEY_W-1:0]     retire_pick_key;
   logic [SEQ_W-1:0]     retire_pick_seq;
   logic                 retire_cancel;
 
-  assign idle = valid & ~holder & list_empty;
-
-  pow_slice_priority #(
-    .INDEX_W (ENTRY_W),
-    .WIDTH   (IN_FLIGHT)
-  ) u_idle_pick (
-    .request (idle),
-    .found   (idle_any),
-    .index   (idle_index)
-  );
-
-  always_comb begin
-    for (int e = 0; e < IN_FLIGHT; e++) begin
-      idle_first[e] = (idle_index == ENTRY_W'(e));
-    end
-  end
-
-  // A release that leaves its flow idle retires it from its own lookup, ahead
-  // of entries already idle. The write-back then follows the order of lookups,
-  // and an idle entry waits at most while releases keep retiring.
+  // A pop that empties its list is held off release slots and arrival slots,
+  // so the two retires never share a slot and the pick needs no priority
   assign release_retire = release_accept && select_empty;
-  assign retire_pick    = release_retire ? cpl_select : idle_first;
+  assign order_retire   = egress_pop && egress_last;
+  assign retire_pick    = (cpl_go && cpl_release) ? cpl_select : tail_hit;
 
   always_comb begin
     retire_pick_key = '0;
@@ -420,7 +403,7 @@ module pow_slice_lookup
     if (!rst_n) begin
       retire_valid <= 1'b0;
     end else begin
-      retire_valid <= !even_cycle && (release_retire || idle_any);
+      retire_valid <= !even_cycle && (release_retire || order_retire);
     end
   end
 
@@ -477,7 +460,7 @@ module pow_slice_lookup
 
     assign own_empty   = !valid[e] || list_empty[e];
     assign retire_here = write_back && retire_select[e];
-    assign egress_here = egress_select[e] && egress_last;
+    assign egress_here = egress_pop && tail_hit[e];
 
     // Key, sequence number and list tail change only on an arrival. The tail is
     // written by every arrival, because a grant leaves the list empty.

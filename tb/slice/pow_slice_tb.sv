@@ -2068,6 +2068,136 @@ module pow_slice_tb;
     check_quiet_state("model cases");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Ordered retire at the last pop
+  // --------------------------------------------------------------------------
+  // Q is atomic and P ordered, on one lock-table row. P's completion in cycle
+  // 40 has its last pop in 43 and egr_valid in 45, so P's write-back is in 44.
+  localparam logic [KEY_W-1:0] RETIRE_Q = 24'h001233;
+  localparam logic [KEY_W-1:0] RETIRE_P = 24'h804433;
+
+  // The case's first egress carries P's first completion
+  task automatic expect_first_egress(int at, string what);
+    if (egr_events.size() == 0) begin
+      fail($sformatf("%s: nothing left on egress", what));
+    end else begin
+      check(egr_events[0].t - case_t0 == at,
+            $sformatf("%s: egr_valid in cycle %0d, expected %0d", what, egr_events[0].t - case_t0, at));
+    end
+  endtask
+
+  // From reset, so that the row starts invalid
+  task automatic retire_case_start();
+    request_reset(RESET_MIN, now + 1);
+    dsp_delay_min = 1;
+    dsp_delay_max = 1;
+    egr_delay_min = 1;
+    egr_delay_max = 1;
+    case_start();
+  endtask
+
+  task automatic test_ordered_retire();
+    logic [DESC_W-1:0] q0, q1, p0, p1;
+    string             what;
+
+    // Case A: Q's second arrival is looked up in 44, after P's write-back
+    retire_case_start();
+    q0 = new_desc(RETIRE_Q);
+    q1 = new_desc(RETIRE_Q);
+    p0 = new_desc(RETIRE_P);
+    svc_for[RETIRE_Q] = 1;
+    svc_for[RETIRE_P] = 3;
+    send_desc(RETIRE_Q, q0, case_t0);
+    send_desc(RETIRE_P, p0, case_t0 + 30);
+    send_desc(RETIRE_Q, q1, case_t0 + 42);
+    drain();
+    expect_dispatch(q0, 6, 0, "ordered retire A, first Q");
+    expect_dispatch(p0, 36, 0, "ordered retire A, P");
+    expect_first_egress(45, "ordered retire A, P");
+    expect_dispatch(q1, 48, 0, "ordered retire A, Q looked up after P's retire");
+    check_counters("ordered retire A");
+    svc_for.delete();
+
+    // Case B: Q released in 43 or 44 retires in 45, after P, so the row
+    // holds Q when both return
+    for (int release_at = 43; release_at <= 44; release_at++) begin
+      what = $sformatf("ordered retire B, release in %0d", release_at);
+      retire_case_start();
+      q0 = new_desc(RETIRE_Q);
+      q1 = new_desc(RETIRE_Q);
+      p0 = new_desc(RETIRE_P);
+      p1 = new_desc(RETIRE_P);
+      svc_for[RETIRE_Q] = release_at - 7;
+      svc_for[RETIRE_P] = 3;
+      send_desc(RETIRE_Q, q0, case_t0);
+      send_desc(RETIRE_P, p0, case_t0 + 30);
+      send_desc(RETIRE_P, p1, case_t0 + 74);
+      send_desc(RETIRE_Q, q1, case_t0 + 76);
+      drain();
+      expect_dispatch(q0, 6, 0, {what, ", first Q"});
+      expect_dispatch(p0, 36, 0, {what, ", first P"});
+      expect_first_egress(45, {what, ", first P"});
+      expect_dispatch(p1, 80, 0, {what, ", P returning"});
+      expect_dispatch(q1, 82, 1, {what, ", Q returning"});
+      check_counters(what);
+      svc_for.delete();
+    end
+
+    log_dispatch = 0;
+    check_quiet_state("ordered retire");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Retire order: ordered flows of one row emptying their lists in bursts
+  // --------------------------------------------------------------------------
+  localparam int RETIRE_ORDER_SEED = 1905;
+
+  task automatic test_retire_order();
+    bit traffic_done;
+    int rows[3] = '{'h42, 'h9C, 'hE7};
+
+    void'($urandom(RETIRE_ORDER_SEED));
+
+    // Four ordered and two atomic keys on each row
+    atomic_keys.delete();
+    ordered_keys.delete();
+    ordered_keys.push_back(24'hA4DA42);
+    ordered_keys.push_back(24'hABFB42);
+    foreach (rows[r]) begin
+      while (ordered_keys.size() < 4 * (r + 1)) ordered_keys.push_back({1'b1, 15'(rnd(1, 32767)), 8'(rows[r])});
+      repeat (2) atomic_keys.push_back({1'b0, 15'(rnd(1, 32767)), 8'(rows[r])});
+    end
+    svc_min       = 2;
+    svc_max       = 24;
+    dsp_delay_min = 1;
+    dsp_delay_max = 3;
+    egr_delay_min = 1;
+    egr_delay_max = 2;
+
+    // Egress credits are withheld for long stretches, so that completed
+    // lists drain in bursts of pops when the credits return
+    traffic_done = 0;
+    fork
+      begin
+        offer(2000, 30);
+        traffic_done = 1;
+      end
+      while (!traffic_done) begin
+        egr_hold = 1;
+        cycles(rnd(60, 200));
+        egr_hold = 0;
+        cycles(rnd(20, 60));
+      end
+    join
+    egr_hold = 0;
+    drain();
+    check(model.ordered_retires >= 100, $sformatf("retire order: only %0d ordered flows retired at a pop",
+                                                 model.ordered_retires));
+    $display("ordered retires at a pop: %0d, dispatches %0d", model.ordered_retires, dsp_count);
+    check_quiet_state("retire order");
+    check_counters("retire order");
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -2105,6 +2235,8 @@ module pow_slice_tb;
       "csr":             test_csr();
       "model_cases":     test_model_cases();
       "every_entry":     test_every_entry();
+      "ordered_retire":  test_ordered_retire();
+      "retire_order":    test_retire_order();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
