@@ -234,7 +234,7 @@ class Checker:
                 self.fault(f"pin {name} is not placed")
                 continue
             x, y = placed[0] / self.dbu, placed[1] / self.dbu
-            if name.startswith("csr_") or name == "clk":
+            if name.startswith("csr_"):
                 side = "south"
             elif direction == "INPUT":
                 side = "west"

@@ -91,14 +91,14 @@ proc ports_except {ports excluded} {
 }
 
 # Pins by edge. Clock ports sit within 1 um of clock_x on their edge.
-proc place_edge_pins {edges clock_ports clock_edge clock_x} {
+proc place_edge_pins {edges clock_ports clock_edge clock_position} {
   clear_io_pin_constraints
   dict for {edge ports} $edges {
     set_io_pin_constraint -pin_names $ports -region $edge:*
   }
   if {[llength $clock_ports] > 0} {
     set_io_pin_constraint -pin_names $clock_ports \
-      -region $clock_edge:[expr {$clock_x - 1.0}]-[expr {$clock_x + 1.0}]
+      -region $clock_edge:[expr {$clock_position - 1.0}]-[expr {$clock_position + 1.0}]
   }
   place_pins -hor_layers $::flow::pin_layers_horizontal -ver_layers $::flow::pin_layers_vertical \
     -corner_avoidance 2.0

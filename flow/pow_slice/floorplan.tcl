@@ -135,8 +135,8 @@ check_power_grid -net VSS -floorplanning
 # Pins
 # ----------------------------------------------------------------------------
 
-# The clock starts at the middle of the south edge. Placement moves it
-# under the registers' centre.
-place_edge_pins [slice_pin_edges] clk bottom [expr {$margin + $core_width / 2}]
+# The clock starts at the middle of the west edge. Placement moves it
+# level with the registers' centre.
+place_edge_pins [slice_pin_edges] clk left [expr {$margin + $core_height / 2}]
 
 save_stage floorplan floorplan

@@ -30,12 +30,12 @@ foreach chain $chains {
 # Pins
 # ----------------------------------------------------------------------------
 
-# The clock pin moves under the centre of the registers, where the tree
-# would put its root, and stays on the south edge
+# The clock pin stays on the west edge with the other inputs, level with
+# the centre of the registers
 set sinks [clock_sink_centre]
-set clock_x [lindex $sinks 0]
-place_edge_pins [slice_pin_edges] clk bottom $clock_x
-puts [format "clock pin near x = %.2f um, sinks' centre %.2f %.2f um" $clock_x {*}$sinks]
+set clock_y [lindex $sinks 1]
+place_edge_pins [slice_pin_edges] clk left $clock_y
+puts [format "clock pin near y = %.2f um, sinks' centre %.2f %.2f um" $clock_y {*}$sinks]
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement and repair
