@@ -48,7 +48,13 @@ load_ff = 5.0
 # Netlist structure
 [[allow]]
 what   = "unread_input"
-names  = ["csr_wdata"]
+names  = ["csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]",
+          "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]",
+          "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]",
+          "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]",
+          "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]",
+          "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]",
+          "csr_wdata[31]"]
 reason = "the register bus carries 32-bit words, and the slice's writable registers use only bits 6:0 of a write"
 
 # Scan
