@@ -172,14 +172,16 @@ define flat_run
 	  FLAT_SDC=$(4) FLAT_REFERENCE=$(CHECKS)/flat$(5)_$(1)_$(2).reference && \
 	$(PNR) $(PNR_FLAGS) scripts/port_reference.tcl 2>&1 | tee $(CHECKS)/flat$(5)_$(1)_$(2)_reference.log \
 	  | grep -E '^(port reference|\[ERROR|Error)' && \
-	$(PNR) $(PNR_FLAGS) $(FLAT_SCRIPT) 2>&1 | tee $(CHECKS)/flat$(5)_$(1)_$(2).log | grep -E '^(flat timing|\[ERROR|Error)'
+	$(PNR) $(PNR_FLAGS) $(FLAT_SCRIPT) 2>&1 | tee $(CHECKS)/flat$(5)_$(1)_$(2)_$(3).log | grep -E '^(flat timing|\[ERROR|Error)'
 endef
 
-# Setup at the slow corner, hold at the fast one, functional and shift
+# Setup at the slow corner, hold at both corners, functional and shift
 flat-timing: check-flat-case
 	@mkdir -p $(CHECKS)/flat
 	@status=0; \
 	$(call flat_run,func,ss,setup,constraints/pow_top.sdc) || status=1; \
+	$(call flat_run,func,ss,hold,constraints/pow_top.sdc) || status=1; \
+	$(call flat_run,shift,ss,hold,constraints/pow_top.sdc) || status=1; \
 	$(call flat_run,func,ff,hold,constraints/pow_top.sdc) || status=1; \
 	$(call flat_run,shift,ff,hold,constraints/pow_top.sdc) || status=1; \
 	exit $$status

@@ -7,7 +7,7 @@ set mode   $::env(FLAT_MODE)
 set check  $::env(FLAT_CHECK)
 set out    $::env(FLAT_OUT)
 file mkdir $out
-set tag ${mode}_$corner
+set tag ${mode}_${corner}_$check
 
 # ----------------------------------------------------------------------------
 # Inputs
