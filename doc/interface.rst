@@ -14,7 +14,8 @@ holds valid and data unchanged until the transfer, as in AXI4-Stream, and never
 withdraws valid except in reset. A credit is a one-cycle pulse worth one
 credit. A transfer on a credit port is one cycle with valid at 1, and the
 sender must hold a credit for it. A field not stated for a transfer is ignored
-by the receiver.
+by the receiver. A bound of N cycles after an edge is met by an event in one of
+the N cycles that follow that edge.
 
 1.2 Slice cycles
 ----------------
@@ -277,10 +278,12 @@ key[0], and its completed descriptors leave on that link in flow order. No
 order holds between the two links or between flows. egrN_ready may be 0 for any
 time. Atomic descriptors never leave on egress.
 
-The egress merge holds one queue of EGR_CREDITS (4) places for each slice. For
-each link it serves, in turn, the slices whose queue head is for that link,
-starting after the slice it served last on that link. A queue head for a
-stalled link holds back the queue behind it.
+The egress merge holds one queue of EGR_CREDITS (4) places for each slice and
+one output register for each link. A link's register takes a queue head
+whenever it is empty or its descriptor is taken. It serves, in turn, the slices
+whose queue head is for that link, starting after the slice it served last on
+that link. A head for a stalled link holds back the queue behind it once that
+link's register is full.
 
 5.3 Cluster transmit
 --------------------
@@ -291,13 +294,16 @@ with desc[127:64]. The top sends a descriptor only to a core that cluster has
 reported free (section 5.4), and only when the cluster is enabled in
 CLUSTER_ENABLE. The core is then busy until it is reported free again.
 
-Each link that can start a descriptor in a cycle takes the oldest descriptor
-at the head of any slice's dispatch queue, where age is the cycle in which the
-descriptor entered its dispatch queue and a tie goes to the lower slice. When
-several links start in one cycle, the lowest-numbered link takes the oldest,
-the next link the next oldest, and so on. Each link takes the lowest-numbered
-free core of its cluster. A link starts its next descriptor in the cycle after
-beat 1, so it sends a descriptor every two cycles while it has work.
+Each link that can start a descriptor in a cycle takes the oldest descriptor at
+the head of any slice's dispatch queue, where age is the cycle in which the
+descriptor entered its dispatch queue and a tie goes to the lower slice. At
+most one descriptor leaves each slice's dispatch queue in a cycle, so when
+several links start in one cycle, the lowest-numbered link takes the oldest
+head, the next link the next oldest head, and so on. Each link takes the
+lowest-numbered free core of its cluster. A core reported free in cycle n can
+be taken by a beat 0 from cycle n+6. A link starts its next descriptor in the
+cycle after beat 1, so it sends a descriptor every two cycles while it has
+work.
 
 When a link sends beat 0, the top presents asg\_ to the slice of the descriptor
 with asg_entry equal to its entry and asg_core equal to {N, core}. The asg\_
@@ -333,6 +339,8 @@ and set ERROR[0] of the top:
 - a beat with first at 1 while a completion is half received (the half
   received completion then waits for its beat 1),
 - a beat with first at 0 and release at 1.
+
+A beat dropped with ERROR[0] returns its credit.
 
 The completion router forwards each release and each whole completion to the
 slice named in its sideband, through a per-slice completion queue, on cpl\_
@@ -409,6 +417,7 @@ the write off.
 
 A write with axi_wstrb other than 4'hF returns SLVERR and writes nothing. An
 address with addr[11:8] from 9 to 15 returns DECERR and reaches no register.
+For such an address DECERR takes precedence over SLVERR.
 Read data is 0 for each response other than OKAY. Each response is given
 within 16 csr_clk cycles after the access is accepted, outside reset.
 
@@ -466,7 +475,8 @@ A release addressed to an entry with no holder, to an ordered entry or to a
 free entry is dropped and sets ERROR[0] of the slice. An ordered completion to
 a slot that is not outstanding for its entry, or to an atomic entry, is dropped
 and sets ERROR[1]. A slot is outstanding from the dispatch of its descriptor
-until its completion is accepted.
+until its completion is accepted. An entry of IN_FLIGHT or above on cpl\_ or
+on asg\_ counts as a free entry.
 
 7 Registers
 ===========
@@ -519,8 +529,8 @@ Word   Offset  Name         Access  Reset       Contents
 =====  ======  ===========  ======  ==========  ================================================================
 0x00   0x00    ARRIVALS     RO      0x00000000  descriptors accepted on req\_, wrapping
 0x01   0x04    DISPATCHES   RO      0x00000000  dsp\_ transfers, wrapping
-0x02   0x08    RELEASES     RO      0x00000000  lock releases accepted, wrapping
-0x03   0x0C    COMPLETIONS  RO      0x00000000  ordered completions accepted, wrapping
+0x02   0x08    RELEASES     RO      0x00000000  lock releases applied (not those dropped), wrapping
+0x03   0x0C    COMPLETIONS  RO      0x00000000  ordered completions applied (not those dropped), wrapping
 0x04   0x10    EGRESS       RO      0x00000000  egr\_ transfers, wrapping
 0x05   0x14    CAM          RO      0x00000000  [6:0] entries in use, [22:16] peak entries in use since the last
                                                 clear
@@ -536,12 +546,18 @@ Word   Offset  Name         Access  Reset       Contents
 other  other   (none)       RO      0x00000000  reads 0
 =====  ======  ===========  ======  ==========  ================================================================
 
+ARRIVALS counts a req\_ transfer of cycle n at edge E\ :sub:`n+2`. DISPATCHES
+and EGRESS count at the edge that ends the cycle of their transfer, and
+RELEASES and COMPLETIONS at the edge that raises the message's cpl_credit
+pulse.
+
 7.4 Access types
 ----------------
 
 Writes to RO registers and to words that hold no register are ignored and
-return OKAY. A read of CLEAR returns 0. Writing 1 to a W1C bit clears it, and
-writing 0 leaves it. Counters have 32 bits and wrap. The CAM peak restarts
+return OKAY. Bits that the register tables do not list read 0, and writes to
+them are ignored. A read of CLEAR returns 0. Writing 1 to a W1C bit clears it,
+and writing 0 leaves it. Counters have 32 bits and wrap. The CAM peak restarts
 after a clear from the entries then in use.
 
 HOLDER shows the holder of one CAM entry. A write sets the selector from
@@ -549,8 +565,9 @@ bits 6:0 and ignores the other bits. A read returns the selector with the
 holder fields of that entry. Bit 17 and the core field read 0 until asg\_
 records a core for the current holder, and again once the lock passes to
 the next holder or is freed. A selector of IN_FLIGHT or more reads all holder
-fields as 0. An asg\_ and a HOLDER read in one cycle give the value before
-the asg\_.
+fields as 0. An asg\_ in cycle n changes HOLDER at edge E\ :sub:`n+2`, so a
+HOLDER read in cycle n returns the value before the asg\_ and a read in cycle
+n+1 returns the new value.
 
 8 Requests that meet
 ====================
@@ -559,10 +576,10 @@ the asg\_.
 -----------------------------------------
 
 A release and an arrival for one atomic flow are applied in the order of their
-lookups, and each sees the other's update. The order is free when they reach
-the slice within two cycles of each other. With the release first, the lock
-passes to the head waiter, or the arrival is granted when there is no waiter.
-With the arrival first, it joins the wait list and is granted after the
+lookups (section 8.2), and each sees the other's update. The order is free when
+they reach the slice within two cycles of each other. With the release first,
+the lock passes to the head waiter, or the arrival is granted when there is no
+waiter. With the arrival first, it joins the wait list and is granted after the
 waiters ahead of it. In both orders the arrival is granted exactly once, after
 every older descriptor of the flow. An arrival that meets the flow's retire
 continues the flow, so its dsp_seq is one above that of the previous descriptor
@@ -582,6 +599,11 @@ The row is taken as it stands after every retire decided before the arrival's
 lookup cycle, because a lookup whose row is being written back in that cycle
 takes the write-back data in place of the SRAM's (Wainfleet-POW Protocol
 Models, section 5).
+
+At the ports, an arrival is looked up in the cycle of its req_credit pulse,
+and a release or a completion in the cycle before its cpl_credit pulse. An
+ordered flow retires in the lookup that pops its last descriptor, two cycles
+before that descriptor's egr_valid.
 
 8.3 Both parser links to one slice
 ----------------------------------
@@ -685,9 +707,10 @@ at 1. The core credits are lost and are reported again after reset.
 
 When rst_n is asserted between the two beats of a completion, the top discards
 the half-received completion. Beats that arrive in reset are ignored. After
-reset the cluster holds no credit, so a beat sent before the first
-cluN_rx_credit pulse is dropped with ERROR[2]. A beat 1 that arrives after
-reset with a credit is dropped with ERROR[0].
+reset the cluster holds no credit, so a beat sent before it has received the
+first cluN_rx_credit pulse is dropped. One sent in that pulse's cycle or in the
+cycle before it sets ERROR[2], and an earlier one is ignored without an error.
+A beat 1 that arrives after reset with a credit is dropped with ERROR[0].
 
 9.4 Egress links
 ----------------

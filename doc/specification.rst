@@ -359,10 +359,10 @@ Event                                                       Bound
 ==========================================================  =======================
 Outputs of the clk domain in their reset state after rst_n  by the 4th clk edge
 falls
-prs0_ready and prs1_ready may first be 1                    within 10 clk cycles
+prs0_ready and prs1_ready are 1                             within 10 clk cycles
 First clu*_rx_credit pulse after reset                      within 10 clk cycles
 All eight clu*_rx_credit pulses after reset returned        within 20 clk cycles
-AXI4-Lite ready outputs may first be 1                      within 8 csr_clk cycles
+An access presented to the AXI4-Lite slave is accepted      within 8 csr_clk cycles
 ==========================================================  =======================
 
 A slice accepts a transfer in cycle 0, the first cycle after its reset.
