@@ -791,7 +791,9 @@ and all corners lies below 10 ps gets enough BUFx2_ASAP7_75t_R ahead of its
 pin to reach 10 ps at 12 ps a buffer, provided its worst setup slack pays
 30 ps a buffer and 10 ps more. An endpoint that can't pay, or an output port,
 stops the script. Each round of the list names the run that it came from, and
-the rounds add up.
+the rounds add up. A list belongs to one layout. Release 1.1's list, kept as
+``flow/pow_top/eco_hold_1.1.tsv`` outside the build, runs only at its commit
+0cbdf15, where it is ``flow/pow_top/eco_hold.tsv``.
 
 6.5 Vt mix
 ----------
