@@ -32,7 +32,14 @@ module pow_link_scheduler
   output logic                                 error_free_report
 );
 
-  localparam int AGE_W   = 6;
+  // Entries are stamped with a count of the cycles that had an arrival, and
+  // stamps are compared modulo their range. The oldest descriptor present is
+  // always a head, and a younger one leaves before it only beside one of the
+  // DSP_CREDITS - 1 ahead of it in its own queue, or from its own arrival
+  // cycle. The descriptors present at once therefore span at most WINDOW
+  // stamps, which must stay under half the range.
+  localparam int WINDOW  = SLICES * DSP_CREDITS + (DSP_CREDITS - 1) * (CLUSTERS - 1);
+  localparam int STAMP_W = $clog2(WINDOW) + 1;
   localparam int INDEX_W = $clog2(DSP_CREDITS);
   localparam int COUNT_W = $clog2(DSP_CREDITS + 1);
   localparam int RANK_W  = $clog2(SLICES);
@@ -46,10 +53,13 @@ module pow_link_scheduler
   logic [COUNT_W-1:0]                          count [SLICES];
   logic [INDEX_W-1:0]                          head [SLICES];
   logic [INDEX_W-1:0]                          tail [SLICES];
-  logic [AGE_W-1:0]                            age [SLICES][DSP_CREDITS];
+  logic [STAMP_W-1:0]                          stamp_now;
+  logic [STAMP_W-1:0]                          stamp [SLICES][DSP_CREDITS];
   logic [SLICES-1:0]                           head_valid;
-  logic [AGE_W-1:0]                            head_age [SLICES];
+  logic [STAMP_W-1:0]                          head_stamp [SLICES];
   logic [INDEX_W-1:0]                          next_head [SLICES];
+  logic [STAMP_W-1:0]                          stamp_gap;
+  logic                                        j_first;
   logic [SLICES-1:0][SLICES-1:0]               older;
   logic [RANK_W-1:0]                           rank [SLICES];
 
@@ -95,7 +105,16 @@ module pow_link_scheduler
     report_core <= rx_free_core;
   end
 
-  // Head age of every queue
+  // Arrival stamp, shared by every arrival of one cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamp_now <= '0;
+    end else if (arrival != '0) begin
+      stamp_now <= stamp_now + 1'b1;
+    end
+  end
+
+  // Head pointers of every queue
   for (genvar i = 0; i < SLICES; i++) begin : g_head
     assign head_valid[i] = (count[i] != '0);
 
@@ -106,15 +125,17 @@ module pow_link_scheduler
 
   // Queue j is older than queue i, ties to the lower slice
   always_comb begin
+    older     = '0;
+    stamp_gap = '0;
+    j_first   = 1'b0;
+
     for (int j = 0; j < SLICES; j++) begin
-      for (int i = 0; i < SLICES; i++) begin
-        if (i == j) begin
-          older[j][i] = 1'b0;
-        end else if (head_age[j] != head_age[i]) begin
-          older[j][i] = head_valid[j] & (~head_valid[i] | (head_age[j] > head_age[i]));
-        end else begin
-          older[j][i] = head_valid[j] & (~head_valid[i] | (j < i));
-        end
+      for (int i = j + 1; i < SLICES; i++) begin
+        stamp_gap = head_stamp[i] - head_stamp[j];
+        j_first   = ~stamp_gap[STAMP_W-1];
+
+        older[j][i] = head_valid[j] & (~head_valid[i] | j_first);
+        older[i][j] = head_valid[i] & (~head_valid[j] | ~j_first);
       end
     end
   end
@@ -216,30 +237,25 @@ module pow_link_scheduler
       end
     end
 
-    // Head age kept in its own register, so the plan needs no read of the age array
+    // Head stamp kept in its own register, so the plan needs no read of the stamp array
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_age[i] <= '0;
+        head_stamp[i] <= '0;
       end else if (pop[i] & arrival[i] & (count[i] == COUNT_W'(1))) begin
-        head_age[i] <= '0;
+        head_stamp[i] <= stamp_now;
       end else if (pop[i]) begin
-        head_age[i] <= (age[i][next_head[i]] != '1) ? age[i][next_head[i]] + 1'b1 : age[i][next_head[i]];
+        head_stamp[i] <= stamp[i][next_head[i]];
       end else if (arrival[i] & (count[i] == '0)) begin
-        head_age[i] <= '0;
-      end else if (head_age[i] != '1) begin
-        head_age[i] <= head_age[i] + 1'b1;
+        head_stamp[i] <= stamp_now;
       end
     end
 
-    // Saturating ages, cleared when an entry arrives
-    for (genvar e = 0; e < DSP_CREDITS; e++) begin : g_age
+    for (genvar e = 0; e < DSP_CREDITS; e++) begin : g_stamp
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          age[i][e] <= '0;
+          stamp[i][e] <= '0;
         end else if (arrival[i] & (tail[i] == INDEX_W'(e))) begin
-          age[i][e] <= '0;
-        end else if (age[i][e] != '1) begin
-          age[i][e] <= age[i][e] + 1'b1;
+          stamp[i][e] <= stamp_now;
         end
       end
     end
