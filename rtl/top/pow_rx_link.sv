@@ -44,6 +44,7 @@ module pow_rx_link
   logic                 accepted;
   logic                 store;
   logic                 drop;
+  logic                 credit_usable;
   logic [COUNT_W-1:0]   held_credits;
   logic [COUNT_W-1:0]   owed_credits;
 
@@ -98,17 +99,23 @@ module pow_rx_link
     end
   end
 
-  // Credits held by the cluster and credits still to return
+  // Credits held by the cluster and credits still to return. The cluster
+  // can send with a pulse from the cycle after it, and that beat reaches
+  // in_valid one cycle later again, so the pulse is counted as held only from
+  // that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_credits <= '0;
-      owed_credits <= COUNT_W'(RX_CREDITS);
-      rx_credit    <= 1'b0;
-      freed        <= '0;
+      held_credits  <= '0;
+      owed_credits  <= COUNT_W'(RX_CREDITS);
+      rx_credit     <= 1'b0;
+      credit_usable <= 1'b0;
+      freed         <= '0;
     end else begin
       rx_credit <= (owed_credits != '0);
 
-      held_credits <= held_credits + COUNT_W'(owed_credits != '0) - COUNT_W'(accepted);
+      credit_usable <= rx_credit;
+
+      held_credits <= held_credits + COUNT_W'(credit_usable) - COUNT_W'(accepted);
 
       owed_credits <= owed_credits - COUNT_W'(owed_credits != '0) + COUNT_W'(freed);
 
