@@ -6,7 +6,6 @@ module pow_csr_axi
 (
   input  logic                  csr_clk,
   input  logic                  rst_n,
-  input  logic                  core_rst_n,
 
   // AXI4-Lite
   input  logic                  axi_awvalid,
@@ -84,8 +83,10 @@ module pow_csr_axi
     araddr_in <= axi_araddr[AXI_ADDR_W-1:2];
   end
 
-  // The core half is usable only when its reset has ended and it has reported itself up
-  assign core_up = core_rst_n & bridge_up;
+  // The core reset reaches this half only through bridge_up, a clk register
+  // that the bridge's synchronous reset clears, so every flip-flop here sees
+  // its assertion at the same edge
+  assign core_up = bridge_up;
 
   // Ready is raised for one cycle after a valid is seen, and the valid cannot drop before it
   always_ff @(posedge csr_clk) begin
@@ -96,8 +97,6 @@ module pow_csr_axi
       axi_arready    <= 1'b0;
       axi_bvalid     <= 1'b0;
       axi_rvalid     <= 1'b0;
-      request_toggle <= 1'b0;
-      response_seen  <= 1'b0;
       pending_write  <= 1'b0;
     end else begin
       axi_awready <= 1'b0;
@@ -121,8 +120,7 @@ module pow_csr_axi
           pending_write <= (state == STATE_ACCEPT_WRITE);
 
           if (core_up) begin
-            request_toggle <= ~request_toggle;
-            state          <= STATE_WAIT;
+            state <= STATE_WAIT;
           end else if (state == STATE_ACCEPT_WRITE) begin
             axi_bvalid <= 1'b1;
             state      <= STATE_RESPOND;
@@ -134,10 +132,9 @@ module pow_csr_axi
 
         STATE_WAIT: begin
           if (~core_up | (response_toggle != response_seen)) begin
-            response_seen <= response_toggle;
-            axi_bvalid    <= pending_write;
-            axi_rvalid    <= ~pending_write;
-            state         <= STATE_RESPOND;
+            axi_bvalid <= pending_write;
+            axi_rvalid <= ~pending_write;
+            state      <= STATE_RESPOND;
           end
         end
 
@@ -153,11 +150,24 @@ module pow_csr_axi
           state <= STATE_IDLE;
         end
       endcase
+    end
+  end
 
-      // A core-side reset clears its half, so this half forgets the handshake too
-      if (~core_up) begin
-        request_toggle <= 1'b0;
-        response_seen  <= 1'b0;
+  // Handshake toggles. Only bridge_up low clears them, while the bridge holds
+  // its own side cleared, so the halves agree after either reset. csr_rst_n
+  // leaves them, because the bridge can still be running when the slave takes
+  // that reset and would read a cleared toggle as a new request.
+  always_ff @(posedge csr_clk) begin
+    if (~core_up) begin
+      request_toggle <= 1'b0;
+      response_seen  <= 1'b0;
+    end else begin
+      if ((state == STATE_ACCEPT_READ) | (state == STATE_ACCEPT_WRITE)) begin
+        request_toggle <= ~request_toggle;
+      end
+
+      if ((state == STATE_WAIT) & (response_toggle != response_seen)) begin
+        response_seen <= response_toggle;
       end
     end
   end

@@ -50,8 +50,11 @@ module pow_csr_bridge
   logic       region_slice;
   logic       strobe_error;
 
-  // A request is new while its toggle differs from the last one taken
-  assign request_new = ~waiting & (request_toggle != request_seen);
+  // A request is new while its toggle differs from the last one taken. Each
+  // half clears its own toggle at its own edge, so the two can differ from
+  // the bridge's reset until bridge_up rises, and nothing is taken then.
+  // The request held by the slave would otherwise be issued a second time.
+  assign request_new = rst_n & bridge_up & ~waiting & (request_toggle != request_seen);
 
   assign region = request_addr[11:8];
 

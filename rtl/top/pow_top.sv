@@ -106,7 +106,6 @@ module pow_top
   logic              regs_rst_n;
   logic              bus_rst_n;
   logic              csr_sync_n;
-  logic              core_in_csr_n;
 
   pow_top_reset u_reset (
     .clk           (clk),
@@ -119,8 +118,7 @@ module pow_top
     .bridge_rst_n  (bridge_rst_n),
     .regs_rst_n    (regs_rst_n),
     .bus_rst_n     (bus_rst_n),
-    .csr_sync_n    (csr_sync_n),
-    .core_in_csr_n (core_in_csr_n)
+    .csr_sync_n    (csr_sync_n)
   );
 
   // Scan chains are stitched after placement
@@ -437,7 +435,6 @@ module pow_top
   pow_csr_axi u_csr_axi (
     .csr_clk             (csr_clk),
     .rst_n               (csr_sync_n),
-    .core_rst_n          (core_in_csr_n),
     .axi_awvalid         (axi_awvalid),
     .axi_awready         (axi_awready),
     .axi_awaddr          (axi_awaddr),
