@@ -127,7 +127,8 @@ set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 # Release is resynchronized, so the asynchronous rst_n has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
-# The same bound for csr_rst_n, on the csr_clk synchronizer.
-set_max_delay $csr_period -ignore_clock_latency -from [get_ports csr_rst_n]
+# csr_rst_n reaches a synchronizer on csr_clk and one on clk, so its wire is
+# bounded by the shorter clk period.
+set_max_delay $period -ignore_clock_latency -from [get_ports csr_rst_n]
 # Release is resynchronized, so the asynchronous csr_rst_n has no hold check.
 set_false_path -hold -from [get_ports csr_rst_n]
