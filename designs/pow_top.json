@@ -74,7 +74,11 @@
       "+test=csr",
       "+test=full_tables",
       "+test=resets",
-      "+test=random_start"
+      "+test=random_start",
+      "+test=link_order",
+      "+test=rx_credit_start",
+      "+test=rx_credit_traffic",
+      "+test=csr_reset_write"
     ]
   },
   "spec": "doc/specification.rst",

@@ -285,6 +285,7 @@ module pow_top_tb;
   byte               item_slice [MAX_ITEMS];
   int                item_key   [MAX_ITEMS];
   int                item_order [MAX_ITEMS];
+  longint            item_accept [MAX_ITEMS];
   int                last_ordered [SLICES];
   int                next_serial;
 
@@ -381,6 +382,26 @@ module pow_top_tb;
   longint            start_at   [CLUSTERS];
   bit                credit_seen [CLUSTERS];
   bit                any_free_report;
+
+  // Beats sent without a credit: a flood until the first credit, or one
+  // stray beat in a cycle with a credit pulse and none held
+  localparam logic [RX_SIDE_W-1:0] FLOOD_SIDE = {1'b1, 1'b1, 3'd0, 7'd3, 8'd0, 4'd0};
+  localparam logic [RX_SIDE_W-1:0] STRAY_SIDE = {1'b1, 1'b1, 3'd5, 7'd90, 8'd0, 4'd0};
+  bit                rx_flood;
+  int                flood_beats [CLUSTERS];
+  bit                stray_armed [CLUSTERS];
+  longint            stray_cycle [CLUSTERS];
+
+  // Directed parser offers, each with its planned acceptance cycle
+  int                plan_serial [2][$];
+  longint            plan_cycle  [2][$];
+
+  // Descriptor starts on the cluster links
+  bit                link_log_on;
+  longint            tx_start [CLUSTERS];
+  longint            link_log_cycle  [$];
+  int                link_log_link   [$];
+  int                link_log_serial [$];
 
   // Egress sink state
   bit                egr_hold   [2];
@@ -512,8 +533,6 @@ module pow_top_tb;
     int          s;
     bit          kind;
     int unsigned tag;
-    int          serial;
-    logic [DESC_W-1:0] d;
 
     kind = chance(ordered_pct);
     case (gen_mode)
@@ -535,7 +554,13 @@ module pow_top_tb;
       pool_next[kind][s]++;
     end
     else tag = pool[kind][s][rnd_range(0, pool[kind][s].size() - 1)];
+    gen_count++;
+    return record_descriptor(tag, kind);
+  endfunction
 
+  function automatic int record_descriptor(int unsigned tag, bit kind);
+    int                serial;
+    logic [DESC_W-1:0] d;
     serial = next_serial;
     next_serial++;
     if (next_serial >= MAX_ITEMS) begin
@@ -551,7 +576,6 @@ module pow_top_tb;
     item_desc[serial]  = d;
     item_done[serial]  = '0;
     item_state[serial] = ST_NEW;
-    gen_count++;
     return serial;
   endfunction
 
@@ -580,6 +604,7 @@ module pow_top_tb;
     item_slice[serial] = s;
     item_key[serial]   = int'(route[23:0]);
     item_order[serial] = accepted_total;
+    item_accept[serial] = cycle;
     if (!flow_open.exists(fid)) flow_open[fid] = 0;
     if (!d[32]) begin
       atomic_arrivals++;
@@ -664,6 +689,11 @@ module pow_top_tb;
     end
     model[item_slice[serial]].check_dispatch(d, entry, -1, slot);
     if (ready_log_on) ready_log[item_slice[serial]].push_back(serial);
+    if (link_log_on) begin
+      link_log_cycle.push_back(tx_start[c]);
+      link_log_link.push_back(c);
+      link_log_serial.push_back(serial);
+    end
     item_state[serial] = ST_DSP;
     sideband_up(serial, item_slice[serial], entry, slot);
     service = d[32] ? rnd_range(svc_ordered_min, svc_ordered_max) : rnd_range(svc_atomic_min, svc_atomic_max);
@@ -793,6 +823,7 @@ module pow_top_tb;
       end
       core_state[c][core] = 2;
       core_end[c][core]   = -1;
+      tx_start[c] = cycle;
       tx_half[c]  = 1'b1;
       tx_beat0[c] = tx_data[c];
       tx_side0[c] = side;
@@ -866,7 +897,13 @@ module pow_top_tb;
     // Receive beats toward the top
     go = rxq[c].size() != 0 && !chance(rx_gap_pct);
     if (go && credits[c] == 0 && nocredit_allow[c] == 0) go = 1'b0;
-    if (go) begin
+    if (rx_flood && !credit_seen[c]) begin
+      rx_valid[c]     <= 1'b1;
+      rx_data[c]      <= '0;
+      rx_side[c]      <= FLOOD_SIDE;
+      wire_beat_on[c]  = 1'b0;
+      flood_beats[c]++;
+    end else if (go) begin
       b = rxq[c].pop_front();
       if (credits[c] > 0) begin
         credits[c]--;
@@ -1060,7 +1097,13 @@ module pow_top_tb;
       // Parser offers for the next cycle
       for (int l = 0; l < 2; l++) begin
         if (prs_valid[l] !== 1'b1 || acc[l]) begin
-          if (offer && (gen_limit < 0 || gen_count < gen_limit) && !chance(prs_gap_pct)) begin
+          if (plan_serial[l].size() != 0 && plan_cycle[l][0] <= cycle + 1) begin
+            prs_valid[l] <= 1'b1;
+            prs_desc[l]  <= item_desc[plan_serial[l].pop_front()];
+            void'(plan_cycle[l].pop_front());
+          end else if (plan_serial[l].size() != 0) begin
+            prs_valid[l] <= 1'b0;
+          end else if (offer && (gen_limit < 0 || gen_count < gen_limit) && !chance(prs_gap_pct)) begin
             prs_valid[l] <= 1'b1;
             prs_desc[l]  <= item_desc[new_descriptor()];
           end else begin
@@ -1073,6 +1116,21 @@ module pow_top_tb;
       if (open_items > 0 && cycle - last_progress > STALL_LIMIT) begin
         fail($sformatf("no progress for %0d cycles with %0d descriptors open", STALL_LIMIT, open_items));
         last_progress = cycle;
+      end
+    end
+  end
+
+  // A stray beat goes out at the falling edge, where the credit pulse of the
+  // current cycle can already be seen, so that it shares the pulse's cycle
+  always @(negedge clk) begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (stray_armed[c] && judge && rst_n && credits[c] == 0 && rxq[c].size() != 0 &&
+          rx_valid[c] === 1'b0 && rx_credit[c] === 1'b1) begin
+        rx_valid[c]    <= 1'b1;
+        rx_data[c]     <= '0;
+        rx_side[c]     <= STRAY_SIDE;
+        stray_armed[c]  = 1'b0;
+        stray_cycle[c]  = cycle;
       end
     end
   end
@@ -2608,6 +2666,280 @@ module pow_top_tb;
   endtask
 
   // ==========================================================================
+  // link_order: queue heads that waited long leave oldest first
+  // ==========================================================================
+  localparam int ORDER_COUNT = 24;
+  localparam int LONG_WAIT   = 1200;     // beyond any saturating age of 10 bits
+
+  // Three descriptors of distinct atomic flows in each slice, two cycles
+  // apart, with pairs on both parser links at offsets 4, 16 and 30. The
+  // mirrored plan maps slice s to 7 - s.
+  task automatic plan_link_order(longint first, bit mirror, output int serials [ORDER_COUNT],
+                                 output longint planned [ORDER_COUNT]);
+    int offset [ORDER_COUNT] = '{ 0,  2,  4,  4,  6,  8, 10, 12, 14, 16, 16, 18,
+                                 20, 22, 24, 26, 28, 30, 30, 32, 34, 36, 38, 40};
+    int slice  [ORDER_COUNT] = '{ 2,  2,  7,  2,  3,  6,  1,  1,  1,  4,  3,  5,
+                                  7,  4,  6,  0,  0,  6,  5,  3,  4,  7,  0,  5};
+    int link   [ORDER_COUNT] = '{ 0,  0,  0,  1,  0,  1,  0,  0,  0,  0,  1,  0,
+                                  0,  0,  1,  0,  0,  0,  1,  0,  0,  1,  0,  0};
+    bit taken [int];
+    int s;
+    for (int n = 0; n < ORDER_COUNT; n++) begin
+      s          = mirror ? SLICES - 1 - slice[n] : slice[n];
+      serials[n] = record_descriptor(flow_tag(s, 1'b0, taken), 1'b0);
+      planned[n] = first + offset[n];
+      plan_serial[link[n]].push_back(serials[n]);
+      plan_cycle[link[n]].push_back(planned[n]);
+    end
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  function automatic void check_planned(int serials [ORDER_COUNT], longint planned [ORDER_COUNT], longint base);
+    for (int n = 0; n < ORDER_COUNT; n++) begin
+      if (item_state[serials[n]] == ST_NEW) begin
+        fail($sformatf("bench: descriptor %0d for slice %0d was not accepted", serials[n], item_slice[serials[n]]));
+      end else if (item_accept[serials[n]] != planned[n]) begin
+        fail($sformatf("bench: descriptor %0d for slice %0d accepted in cycle %0d, planned for %0d", serials[n],
+                       item_slice[serials[n]], item_accept[serials[n]] - base, planned[n] - base));
+      end
+    end
+  endfunction
+
+  // Replays the logged starts. In each cycle the n-th starting link must
+  // take the n-th oldest head, by acceptance cycle with ties to the lower
+  // slice. Cycles in messages count from base.
+  function automatic void check_link_order(int serials [ORDER_COUNT], longint base, string what);
+    int     queue [SLICES][$];
+    int     heads [$];
+    int     pos;
+    int     rank;
+    int     serial;
+    int     want;
+    int     s;
+    int     t;
+    longint start;
+    bit     wrong;
+    string  seen [CLUSTERS];
+
+    for (int n = 0; n < ORDER_COUNT; n++) queue[item_slice[serials[n]]].push_back(serials[n]);
+    wrong = 1'b0;
+    pos   = 0;
+    while (pos < link_log_serial.size()) begin
+      heads.delete();
+      for (int i = 0; i < SLICES; i++) begin
+        if (queue[i].size() == 0) continue;
+        heads.push_back(i);
+        for (int j = heads.size() - 1; j > 0; j--) begin
+          if (item_accept[queue[heads[j - 1]][0]] <= item_accept[queue[heads[j]][0]]) break;
+          t            = heads[j];
+          heads[j]     = heads[j - 1];
+          heads[j - 1] = t;
+        end
+      end
+      start = link_log_cycle[pos];
+      rank  = 0;
+      while (pos < link_log_serial.size() && link_log_cycle[pos] == start) begin
+        serial = link_log_serial[pos];
+        s      = item_slice[serial];
+        seen[link_log_link[pos]] = {seen[link_log_link[pos]], $sformatf(" s%0d@%0d", s, item_accept[serial] - base)};
+        if (queue[s].size() == 0 || queue[s][0] != serial) begin
+          fail($sformatf("%0s: clu%0d started descriptor %0d of slice %0d, not a queue head of the test", what,
+                         link_log_link[pos], serial, s));
+          wrong = 1'b1;
+        end else begin
+          want = rank < heads.size() ? queue[heads[rank]][0] : -1;
+          if (serial != want && !wrong) begin
+            fail($sformatf("%0s: clu%0d took slice %0d's head accepted in cycle %0d, expected slice %0d's accepted in cycle %0d",
+                           what, link_log_link[pos], s, item_accept[serial] - base,
+                           item_slice[want], item_accept[want] - base));
+            wrong = 1'b1;
+          end
+          void'(queue[s].pop_front());
+        end
+        rank++;
+        pos++;
+      end
+    end
+    for (int i = 0; i < SLICES; i++) begin
+      if (queue[i].size() != 0) fail($sformatf("%0s: %0d descriptors of slice %0d never started", what, queue[i].size(), i));
+    end
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (wrong || seen[c] != "") $display("link_order: %0s, clu%0d took (slice@accepted)%0s", what, c, seen[c]);
+    end
+  endfunction
+
+  task automatic run_link_order();
+    int     serials [ORDER_COUNT];
+    longint planned [ORDER_COUNT];
+    longint base;
+
+    // Cluster 0 alone takes every head, about 60 cycles after the last
+    // acceptance, as after the power-up reset with CLUSTER_ENABLE 0
+    clusters_off();
+    base = released_at;
+    if (cycle + 2 > base + 62) fail($sformatf("bench: CLUSTER_ENABLE written 0 only by cycle %0d", cycle - base));
+    plan_link_order(base + 62, 1'b0, serials, planned);
+    link_log_on = 1'b1;
+    wait_until(base + 102 + 60);
+    check_planned(serials, planned, base);
+    cluster_off = 4'b1110;
+    expect_write(A_ENABLE, 32'h1, 4'hF, OKAY, "CLUSTER_ENABLE with cluster 0 alone");
+    drain(2000);
+    link_log_on = 1'b0;
+    check_link_order(serials, base, "cluster 0 alone after 60 cycles");
+
+    // All four links after a far longer wait, mirrored slices
+    link_log_cycle.delete();
+    link_log_link.delete();
+    link_log_serial.delete();
+    clusters_off();
+    base = cycle;
+    plan_link_order(base + 10, 1'b1, serials, planned);
+    link_log_on = 1'b1;
+    wait_until(base + 50 + LONG_WAIT);
+    check_planned(serials, planned, base);
+    clusters_on();
+    drain(2000);
+    link_log_on = 1'b0;
+    check_link_order(serials, base, $sformatf("four clusters after %0d cycles", LONG_WAIT));
+    check_idle_registers();
+  endtask
+
+  // ==========================================================================
+  // rx_credit_start: beats on every link from the release of rst_n up to
+  // the first credit pulse
+  // ==========================================================================
+  localparam int CREDIT_WINDOW = 100;
+
+  task automatic run_rx_credit_start();
+    wait_clusters_ready();
+    expect_read(A_ERROR, 32'h0, 32'h7, OKAY, "ERROR before rst_n");
+    for (int c = 0; c < CLUSTERS; c++) flood_beats[c] = 0;
+    rx_flood = 1'b1;
+    core_reset_pulse(RST_CYCLES);
+
+    // No beat is credited in the window, so only the eight after reset come
+    wait_until(released_at + CREDIT_WINDOW);
+    rx_flood = 1'b0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      $display("rx_credit_start: clu%0d sent %0d beats up to its first rx credit, then got %0d credits in %0d cycles",
+               c, flood_beats[c], credits_since_reset[c], CREDIT_WINDOW);
+      if (flood_beats[c] < 2) fail($sformatf("bench: clu%0d sent only %0d beats before its first rx credit", c, flood_beats[c]));
+      if (credits_since_reset[c] != RX_CREDITS) begin
+        fail($sformatf("clu%0d got %0d rx credits in the %0d cycles after rst_n, expected %0d", c,
+                       credits_since_reset[c], CREDIT_WINDOW, RX_CREDITS));
+      end
+    end
+    expect_read(A_ERROR, 32'h4, 32'h7, OKAY, "ERROR after beats sent before the first rx credit");
+    expect_read(slice_addr(0, W_ERROR), 32'h0, 32'h7, OKAY, "slice 0 ERROR after beats sent before the first rx credit");
+    expect_read(slice_addr(0, W_RELEASES), 32'h0, 32'hFFFFFFFF, OKAY, "slice 0 RELEASES after beats sent before the first rx credit");
+    expect_write(A_ERROR, 32'h7, 4'hF, OKAY, "ERROR clear");
+
+    // Credited traffic afterwards
+    start_mixed_traffic(150);
+    run_until_generated(3000);
+    drain(3000);
+    check_idle_registers();
+  endtask
+
+  // ==========================================================================
+  // rx_credit_traffic: a stray beat in a credit pulse's cycle with no credit
+  // held, ahead of credited beats
+  // ==========================================================================
+  task automatic run_rx_credit_traffic();
+    int first;
+    int c;
+    int k;
+    int n;
+    bit all_on;
+
+    // Every core of every cluster runs an ordered descriptor of slice 0
+    wait_clusters_ready();
+    gen_slice = 0;
+    fill_pools(0, 8, 0);
+    set_traffic(GEN_SLICE, CLUSTERS * CORES_PER_CLUSTER, 100, 0, 100, 0, 0, 0);
+    set_service(1, 3, 100000, 100000);
+    first = next_serial;
+    run_until_generated(2000);
+    offer = 1'b0;
+    n      = 0;
+    all_on = 1'b0;
+    while (n < 1000 && !all_on) begin
+      @(posedge clk);
+      n++;
+      all_on = 1'b1;
+      for (int m = first; m < next_serial; m++) if (item_state[m] != ST_DSP) all_on = 1'b0;
+    end
+    if (!all_on) fail("bench: the ordered descriptors of slice 0 did not all reach a core");
+
+    // All complete at once, so each cluster spends its credits and waits
+    for (int i = 0; i < CLUSTERS; i++) stray_armed[i] = 1'b1;
+    for (int m = first; m < next_serial; m++) begin
+      if (on_core(m, c, k)) core_end[c][k] = cycle;
+    end
+    drain(4000);
+    for (int i = 0; i < CLUSTERS; i++) begin
+      if (stray_armed[i]) begin
+        fail($sformatf("bench: clu%0d never saw a credit pulse while it held no credit", i));
+        stray_armed[i] = 1'b0;
+      end else begin
+        $display("rx_credit_traffic: clu%0d sent a beat without credit in the credit pulse of cycle %0d", i, stray_cycle[i]);
+      end
+    end
+    expect_read(A_ERROR, 32'h4, 32'h7, OKAY, "ERROR after beats sent in a credit pulse with no credit held");
+    expect_read(slice_addr(5, W_ERROR), 32'h0, 32'h7, OKAY, "slice 5 ERROR after releases to slice 5 sent without credit");
+    check_slice_registers(0, 0);
+    expect_write(A_ERROR, 32'h7, 4'hF, OKAY, "ERROR clear");
+    set_service(1, 11, 1, 11);
+    check_idle_registers();
+  endtask
+
+  // ==========================================================================
+  // csr_reset_write: csr_rst_n alone after a W1C write to ERROR
+  // ==========================================================================
+  // Asserts csr_rst_n before a clk edge that is also a csr_clk edge, or
+  // before one that is not
+  task automatic csr_reset_before_edge(bit csr_edge);
+    @(negedge clk);
+    if (csr_clk == csr_edge) @(negedge clk);
+    csr_rst_n = 1'b0;
+    repeat (2 * CSR_RST_CYCLES) @(negedge clk);
+    csr_rst_n = 1'b1;
+  endtask
+
+  task automatic run_csr_reset_write();
+    int    accesses;
+    string what;
+
+    // The parity of the write counts from the last reset of either kind
+    wait_clusters_ready();
+    accesses = 0;
+    for (int odd = 1; odd >= 0; odd--) begin
+      for (int csr_edge = 0; csr_edge < 2; csr_edge++) begin
+        if ((accesses % 2 == 0) != odd) begin
+          expect_read(A_ID, ID_VALUE, 32'hFFFFFFFF, OKAY, "ID");
+          accesses++;
+        end
+        what = $sformatf("csr_rst_n alone before a %0s edge, the W1C write access %0d since reset",
+                         csr_edge ? "csr_clk" : "clk-only", accesses + 1);
+        expect_write(A_ERROR, 32'h7, 4'hF, OKAY, "ERROR clear");
+        accesses++;
+        dup_free[0].push_back(CORES_PER_CLUSTER - 1);
+        wait_cycles(40);
+        csr_reset_before_edge(csr_edge);
+        accesses = 0;
+        expect_read(A_ERROR, 32'h2, 32'h7, OKAY, $sformatf("ERROR after %0s", what));
+        accesses++;
+      end
+    end
+    expect_write(A_ERROR, 32'h7, 4'hF, OKAY, "ERROR clear");
+    expect_read(A_FREE, 32'h0000CCCC, 32'h0000FFFF, OKAY, "FREE_CORES after the free reports");
+  endtask
+
+  // ==========================================================================
   // Hash vectors of the interface specification
   // ==========================================================================
   task automatic check_hash_vectors();
@@ -2681,8 +3013,14 @@ module pow_top_tb;
     axi_resp_cycle = -1;
     core_reset_at  = 0;
     ready_log_on   = 1'b0;
+    link_log_on    = 1'b0;
+    rx_flood       = 1'b0;
     for (int c = 0; c < CLUSTERS; c++) begin
       for (int i = 0; i < CORES_PER_CLUSTER; i++) cores_used[c][i] = 1'b0;
+      flood_beats[c] = 0;
+      stray_armed[c] = 1'b0;
+      stray_cycle[c] = -1;
+      tx_start[c]    = -1;
     end
     set_traffic(GEN_MIXED, -1, 50, 0, 100, 0, 0, 0);
     set_service(1, 11, 1, 11);
@@ -2747,6 +3085,10 @@ module pow_top_tb;
       "full_tables":         run_full_tables();
       "resets":              run_resets();
       "random_start":        run_random_start();
+      "link_order":          run_link_order();
+      "rx_credit_start":     run_rx_credit_start();
+      "rx_credit_traffic":   run_rx_credit_traffic();
+      "csr_reset_write":     run_csr_reset_write();
       default:               fail($sformatf("unknown test %0s", test_name));
     endcase
 
