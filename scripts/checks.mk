@@ -236,3 +236,15 @@ check-eco-case:
 	  --list $(CHECKS)/eco_case.tsv --round eco_bad --source eco_bad,$(CHECKS)/eco_case.log, \
 	  eco_bad,"cannot pay for them")
 	@test ! -e $(CHECKS)/eco_case.tsv || { echo "eco_bad wrote a list"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Reset fan-out of the top
+# ----------------------------------------------------------------------------
+
+# A listing for review, not a pass or fail: the registers that each
+# asynchronously cleared flop reaches through logic
+.PHONY: reset-fanout
+reset-fanout: $(TOP_FINAL).v
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/reset_fanout.py $(TOP_FINAL).v $(SS_LIBS) $(SRAM_LIBS) > $(CHECKS)/reset_fanout.txt
+	grep '^reset fanout' $(CHECKS)/reset_fanout.txt
