@@ -49,7 +49,8 @@
       "+test=model_cases",
       "+test=every_entry",
       "+test=ordered_retire",
-      "+test=retire_order"
+      "+test=retire_order",
+      "+test=egress_slots"
     ]
   },
   "spec": "doc/specification.rst",

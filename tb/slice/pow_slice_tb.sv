@@ -2198,6 +2198,266 @@ module pow_slice_tb;
     check_counters("retire order");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Egress: reused slots, stale tails and a head among busy lists
+  // --------------------------------------------------------------------------
+  // The cases steer descriptors into chosen slots and CAM entries with held
+  // fillers, because the slice takes the lowest free tag and the lowest free
+  // entry. That choice is not specified, so each case checks the placement.
+  function automatic int slot_of(logic [DESC_W-1:0] desc);
+    int i;
+    i = find_dispatch(desc);
+    return (i < 0) ? -1 : dsp_events[i].slot;
+  endfunction
+
+  function automatic int dispatch_entry(logic [DESC_W-1:0] desc);
+    int i;
+    i = find_dispatch(desc);
+    return (i < 0) ? -1 : dsp_events[i].entry;
+  endfunction
+
+  function automatic int egress_index(logic [DESC_W-1:0] content);
+    foreach (egr_events[i]) begin
+      if (egr_events[i].desc == content) return i;
+    end
+    return -1;
+  endfunction
+
+  // Completed descriptor that the held job of a slot will return
+  function automatic logic [DESC_W-1:0] held_content(int slot);
+    foreach (jobs[i]) begin
+      if (jobs[i].hold && !jobs[i].is_release && jobs[i].slot == slot) return jobs[i].desc;
+    end
+    return '0;
+  endfunction
+
+  task automatic release_slot(int slot, int delay);
+    int found;
+    found = 0;
+    foreach (jobs[i]) begin
+      if (jobs[i].hold && !jobs[i].is_release && jobs[i].slot == slot) begin
+        jobs[i].hold = 0;
+        jobs[i].due  = now + delay;
+        found++;
+      end
+    end
+    check(found == 1, $sformatf("egress slots: %0d held completions for slot %0d, expected 1", found, slot));
+  endtask
+
+  task automatic wait_egress(int count, int limit);
+    longint start;
+    start = now;
+    while (egr_count < count && now - start < limit) begin
+      cycles(1);
+    end
+  endtask
+
+  task automatic wait_completions(int limit);
+    longint start;
+    start = now;
+    while ((cpl_q.size() != 0 || cpl_credits != CPL_CREDITS) && now - start < limit) begin
+      cycles(1);
+    end
+    cycles(10);
+  endtask
+
+  // Slot 92 heads P's list and leaves. It comes back as the second slot of
+  // Q's list and completes while Q's head is still at its core.
+  task automatic egress_reused_head();
+    logic [KEY_W-1:0]  kf, kp, kq;
+    logic [DESC_W-1:0] p0, q0, q1;
+    logic [DESC_W-1:0] c0, c1;
+    int                base;
+    int                egress_before;
+
+    kf = fresh_key(1);
+    kp = fresh_key(1);
+    kq = fresh_key(1);
+    case_start();
+    cluster_hold = 1;
+    base = dsp_count;
+    repeat (92) send(kf);
+    p0 = new_desc(kp);
+    q0 = new_desc(kq);
+    send_desc(kp, p0);
+    send_desc(kq, q0);
+    wait_dispatches(base + 94, 1000);
+    cycles(10);
+    check(slot_of(p0) == 92 && slot_of(q0) == 93,
+          $sformatf("reused head: P in slot %0d and Q in slot %0d, expected 92 and 93", slot_of(p0), slot_of(q0)));
+
+    // P leaves and frees its slot
+    egress_before = egr_count;
+    release_slot(92, 1);
+    wait_egress(egress_before + 1, 100);
+    check(egr_count == egress_before + 1, "reused head: P did not leave");
+
+    // Q's second descriptor in slot 92, done ahead of Q's head
+    q1 = new_desc(kq);
+    send_desc(kq, q1);
+    wait_dispatches(base + 95, 100);
+    cycles(10);
+    check(slot_of(q1) == 92, $sformatf("reused head: Q's second descriptor in slot %0d, expected 92", slot_of(q1)));
+    c0 = held_content(93);
+    c1 = held_content(92);
+    egress_before = egr_count;
+    release_slot(92, 1);
+    cycles(60);
+    check(egr_count == egress_before,
+          "reused head: Q's second descriptor left while Q's head was still at its core");
+
+    // Q's head completes, and both leave in flow order
+    release_slot(93, 1);
+    wait_egress(egress_before + 2, 100);
+    check(egress_index(c0) >= 0 && egress_index(c1) == egress_index(c0) + 1,
+          $sformatf("reused head: Q's descriptors left as egress %0d and %0d", egress_index(c0), egress_index(c1)));
+    release_holds(1, 4);
+    drain();
+  endtask
+
+  // S's head sits in slot 111, between X's list (slots 0 to 110) and Y's
+  // (from 112), and completes while both lists are leaving. A done head must
+  // not wait for as long as other lists keep the egress busy, so S leaves
+  // while Y still has completed descriptors waiting.
+  task automatic egress_busy_lists();
+    localparam int Y_COUNT = 16;
+    logic [KEY_W-1:0]  kx, ks, ky;
+    logic [DESC_W-1:0] x0, s0, y0, y_last;
+    logic [DESC_W-1:0] s_content, y_last_content;
+    int                base;
+    int                egress_before;
+    int                x_head, y_head;
+    int                index_s, index_y;
+
+    kx = fresh_key(1);
+    ks = fresh_key(1);
+    ky = fresh_key(1);
+    case_start();
+    cluster_hold = 1;
+    base = dsp_count;
+    x0 = new_desc(kx);
+    send_desc(kx, x0);
+    repeat (110) send(kx);
+    s0 = new_desc(ks);
+    send_desc(ks, s0);
+    y0 = new_desc(ky);
+    send_desc(ky, y0);
+    repeat (Y_COUNT - 2) send(ky);
+    y_last = new_desc(ky);
+    send_desc(ky, y_last);
+    wait_dispatches(base + 112 + Y_COUNT, 1000);
+    cycles(10);
+    x_head = slot_of(x0);
+    y_head = slot_of(y0);
+    check(x_head == 0 && slot_of(s0) == 111 && y_head == 112,
+          $sformatf("busy lists: heads of X, S and Y in slots %0d, %0d and %0d, expected 0, 111 and 112",
+                    x_head, slot_of(s0), y_head));
+    s_content      = held_content(slot_of(s0));
+    y_last_content = held_content(slot_of(y_last));
+
+    // Everything behind the two heads completes first
+    egress_before = egr_count;
+    foreach (jobs[i]) begin
+      if (jobs[i].hold && jobs[i].slot != x_head && jobs[i].slot != y_head && jobs[i].slot != slot_of(s0)) begin
+        jobs[i].hold = 0;
+        jobs[i].due  = now + 1;
+      end
+    end
+    wait_completions(1000);
+    check(egr_count == egress_before, "busy lists: a descriptor left behind a head still at its core");
+
+    // Both heads complete, then S while X and Y are leaving
+    release_slot(x_head, 1);
+    release_slot(y_head, 1);
+    release_slot(slot_of(s0), 9);
+    wait_egress(egress_before + 112 + Y_COUNT, 1000);
+    index_s = egress_index(s_content);
+    index_y = egress_index(y_last_content);
+    $display("busy lists: S left as egress %0d of the burst, Y's last as %0d", index_s, index_y);
+    check(index_s >= 0 && index_y >= 0 && index_s < index_y,
+          $sformatf("busy lists: S, done in slot 111, left as egress %0d, after Y's list had drained (%0d)",
+                    index_s, index_y));
+    release_holds(1, 4);
+    drain();
+  endtask
+
+  // P retires from entry 41 with its tail in slot s. Q, in entry 42, then
+  // takes s for the middle descriptor of its list, and the pop of s is not
+  // a last pop, so Q's third descriptor still leaves.
+  task automatic egress_stale_tail();
+    logic [KEY_W-1:0]  kp, kq;
+    logic [DESC_W-1:0] p0, q0, q1, q2;
+    logic [DESC_W-1:0] c0, c1, c2;
+    int                base;
+    int                egress_before;
+
+    case_start();
+    cluster_hold = 1;
+    base = dsp_count;
+    repeat (41) send(fresh_key(0));
+    wait_dispatches(base + 41, 400);
+    cycles(10);
+    kp = fresh_key(1);
+    kq = fresh_key(1);
+    p0 = new_desc(kp);
+    q0 = new_desc(kq);
+    send_desc(kp, p0);
+    send_desc(kq, q0);
+    wait_dispatches(base + 43, 100);
+    cycles(10);
+    check(dispatch_entry(p0) == 41 && dispatch_entry(q0) == 42,
+          $sformatf("stale tail: P in entry %0d and Q in entry %0d, expected 41 and 42",
+                    dispatch_entry(p0), dispatch_entry(q0)));
+
+    // P's only descriptor leaves and P retires
+    egress_before = egr_count;
+    release_slot(slot_of(p0), 1);
+    wait_egress(egress_before + 1, 100);
+    cycles(20);
+    csr_expect(REG_CAM, 32'h7F, 42, "stale tail: CAM entries in use after P retired");
+
+    // Q's second descriptor reuses P's slot, and a third follows it
+    q1 = new_desc(kq);
+    q2 = new_desc(kq);
+    send_desc(kq, q1);
+    send_desc(kq, q2);
+    wait_dispatches(base + 45, 100);
+    cycles(10);
+    check(slot_of(q1) == slot_of(p0),
+          $sformatf("stale tail: Q's second descriptor in slot %0d, expected P's slot %0d", slot_of(q1), slot_of(p0)));
+    c0 = held_content(slot_of(q0));
+    c1 = held_content(slot_of(q1));
+    c2 = held_content(slot_of(q2));
+    release_slot(slot_of(q0), 1);
+    release_slot(slot_of(q1), 1);
+    release_slot(slot_of(q2), 1);
+    wait_egress(egress_before + 4, 100);
+    check(egr_count == egress_before + 4,
+          $sformatf("stale tail: %0d of Q's 3 descriptors left", egr_count - egress_before - 1));
+    if (egr_count == egress_before + 4) begin
+      check(egress_index(c0) >= 0 && egress_index(c1) == egress_index(c0) + 1 && egress_index(c2) == egress_index(c1) + 1,
+            "stale tail: Q's descriptors did not leave in flow order");
+    end
+    cycles(20);
+    csr_expect(REG_CAM, 32'h7F, 41, "stale tail: CAM entries in use after Q retired");
+    release_holds(1, 4);
+    drain();
+  endtask
+
+  task automatic test_egress_slots();
+    dsp_delay_min = 1;
+    dsp_delay_max = 1;
+    egr_delay_min = 1;
+    egr_delay_max = 1;
+    free_rows();
+    egress_stale_tail();
+    egress_reused_head();
+    egress_busy_lists();
+    log_dispatch = 0;
+    check_quiet_state("egress slots");
+    check_counters("egress slots");
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -2237,6 +2497,7 @@ module pow_slice_tb;
       "every_entry":     test_every_entry();
       "ordered_retire":  test_ordered_retire();
       "retire_order":    test_retire_order();
+      "egress_slots":    test_egress_slots();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
