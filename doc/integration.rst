@@ -55,10 +55,12 @@ register pin is 33.7 ps at TT (signoff_all_4).
 
 rst_n resets the clk domain and csr_rst_n the csr_clk domain. Both are active
 low, can be asserted and released at any time, and are synchronized inside
-the block. Each is asserted asynchronously and released through a two-flop
-synchronizer, so no timing is required at the pin with respect to the clocks.
-The constraints bound only the wire from each pin to the first stage of its
-synchronizer, to one period of that synchronizer's clock. Each reset must be
+the block. Each is asserted asynchronously and released through two-flop
+synchronizers, one on clk for rst_n and one on each clock for csr_rst_n, so no
+timing is required at the pin with respect to the clocks. The constraints
+bound only the wire from each pin to the first stages of its synchronizers,
+to one clk period for both pins, because each pin reaches a synchronizer on
+clk. Each reset must be
 held for its minimum length, with its clock running, as below (derived in the
 Wainfleet-POW Specification, section 3.3).
 

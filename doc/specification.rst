@@ -166,6 +166,12 @@ copy, so releases and completions update the CAM without an SRAM access. The
 flow then retires. Its CAM entry is freed and its tag and next sequence number
 are written to its lock-table row, whose valid bit is set.
 
+A retire is decided in a completion slot and written back in the next cycle.
+An atomic flow retires in the lookup of the release that leaves it idle, and
+an ordered flow in the slot whose egress pop empties its reorder list. Such a
+pop waits while the slot holds a release, so a slot decides at most one
+retire, and the write-backs follow the order of the retires.
+
 Each arrival reads the lock table. The row's data is used only when the CAM
 misses, the row is valid and its stored tag equals key[23:8]. Any other row
 gives a fresh flow, which starts at sequence number 0. The old flow of that row
@@ -248,20 +254,28 @@ period.
 3.1 Structure
 -------------
 
-rst_n resets the clk domain and csr_rst_n the csr_clk domain. Each passes a
-reset synchronizer in its own clock, asserted asynchronously and released
-through two flip-flops. The synchronizers hold the only asynchronous flip-flops
-of the design. All other flip-flops use synchronous reset, because the ASAP7
-scan flip-flops have no asynchronous reset, or no reset for pure datapath
-registers.
+rst_n resets the clk domain, and csr_rst_n the csr_clk domain and the bridge's
+clk half. Each reset is asserted asynchronously into a synchronizer on each
+clock that it resets and released through two flip-flops: rst_n into one on
+clk, csr_rst_n into one on csr_clk and one on clk. The synchronizers hold the
+only asynchronous flip-flops of the design. All other flip-flops use
+synchronous reset, because the ASAP7 scan flip-flops have no asynchronous
+reset, or no reset for pure datapath registers.
 
-The synchronized core reset passes through RESET_DEPTH (3) registers to the
-rst_n port of each slice, with the same depth for each slice. The top's logic
-that sends to the slices (ingress send, completion router, dispatch and egress
-queue credits and the phase register) is reset from a copy of the same depth.
-No slice therefore leaves reset after the logic that feeds it, and the top and
-the slices count the same even and odd cycles. Top registers next to the pins
-can be reset from the synchronizer output directly.
+A synchronizer's output falls at any point of its clock's cycle. The output of
+each clk synchronizer is therefore sampled by one plain register (core_hold_n,
+csr_hold_n), and only that register feeds logic, so every flip-flop that it
+resets enters reset at the same edge. The csr_clk synchronizer resets only
+flip-flops of the AXI4-Lite slave. The slave learns of the core reset through
+bridge_up alone, a clk register that the bridge's synchronous reset clears.
+
+The synchronized core reset passes through RESET_DEPTH (3) registers, the
+hold register and two more, to the rst_n port of each slice, with the same
+depth for each slice. The top's logic that sends to the slices (ingress send,
+completion router, dispatch and egress queue credits and the phase register)
+is reset from a copy of the same depth. No slice therefore leaves reset after
+the logic that feeds it, and the top and the slices count the same even and
+odd cycles.
 
 3.2 Each reset alone
 --------------------
@@ -314,7 +328,7 @@ cycles.
 Contribution to the csr_rst_n minimum                                         Cycles
 ============================================================================  ======
 One csr_clk edge for the AXI4-Lite slave to take its synchronous reset        1
-The bridge's clk half takes the reset at the next clk edge                    1
+The bridge's clk half takes the reset at the second clk edge                  1
 A register bus access already issued ends within two clk cycles, so its       1
 acknowledgement falls inside the reset and is discarded
 Block total                                                                   3
