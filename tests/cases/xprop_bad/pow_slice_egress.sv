@@ -12,6 +12,7 @@ module pow_slice_egress
   input  logic              completion_accept,
   input  logic [SLOT_W-1:0] cpl_slot,
   input  logic [DESC_W-1:0] cpl_desc,
+  output logic              rob_write,
 
   // Release order
   input  logic              egress_pick,
@@ -30,13 +31,30 @@ module pow_slice_egress
   // ==========================================================================
   // Reorder SRAM: a completion write or an egress read in each cycle
   // ==========================================================================
+  logic [SLOT_W-1:0] write_slot;
   logic [DESC_W-1:0] rob_rdata;
+
+  // A completion is written in the even cycle after its slot, so that a pop
+  // that ends its flow can read in the slot itself
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rob_write <= 1'b0;
+    end else begin
+      rob_write <= completion_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (completion_accept) begin
+      write_slot <= cpl_slot;
+    end
+  end
 
   pow_sram_256x128 u_reorder (
     .clk    (clk),
-    .enable (completion_accept || egress_pop),
-    .write  (completion_accept),
-    .addr   (completion_accept ? cpl_slot : egress_slot),
+    .enable (rob_write || egress_pop),
+    .write  (rob_write),
+    .addr   (rob_write ? write_slot : egress_slot),
     .wdata  (cpl_desc),
     .rdata  (rob_rdata)
   );
