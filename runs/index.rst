@@ -57,6 +57,10 @@ views_4                pow_top    0cbdf15     views, timing      --        --   
 flat_hold_1            both       0cbdf15     flat timing        --        --        +2.3      --        --     --
 signoff_all_4          both       0cbdf15     SIGNOFF PASS both  0 (+34)   0         +9.5      none      0      204,164
 review_2               both       0cbdf15     function           --        --        --        --        --     --
+retire_order_1         pow_slice  aa97364     function           --        --        --        --        --     --
+top_repairs_1          pow_top    17f9f8a     function, netlist  --        --        --        --        --     --
+top_slack_7            pow_top    17f9f8a     sign-off timing    0 (+43)   0         +3.1      none      0      203,789
+signoff_all_5          both       7398a14     SIGNOFF PASS both  0 (+17)   0         +10.6     none      0      203,790
 =====================  =========  ==========  =================  ========  ========  ========  ========  =====  ===========
 
 The records are in this folder under the run's name. A positive WNS is shown
