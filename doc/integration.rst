@@ -30,25 +30,54 @@ registers with the slices read as blocks (Wainfleet-POW Specification, section
 clocked as if the block's port registers sat at the reference register's
 arrival, and the chip's clock tree should treat it as the block's insertion
 delay. The mean arrival over the port registers of each clock, and the largest
-offset of one from it, are given below for each corner (signoff_all_4). The
+offset of one from it, are given below for each corner (signoff_all_5). The
 limit on the offset is 5% of the clock's period.
 
 =======  ==========================  ============  ==============  ==============  ========
 Clock    Corner                      Mean arrival  Port registers  Largest offset  Limit
 =======  ==========================  ============  ==============  ==============  ========
-clk      SS (0.63 V, 100 C)          748.3 ps      1,586           31.3 ps         55.6 ps
-clk      TT (0.70 V, 25 C)           551.4 ps      1,586           27.6 ps         55.6 ps
-clk      FF (0.77 V, 0 C)            439.9 ps      1,586           28.9 ps         55.6 ps
-csr_clk  SS                          749.2 ps      103             2.2 ps          111.1 ps
-csr_clk  TT                          552.7 ps      103             1.5 ps          111.1 ps
-csr_clk  FF                          435.2 ps      103             1.1 ps          111.1 ps
+clk      SS (0.63 V, 100 C)          734.0 ps      1,585           38.9 ps         55.6 ps
+clk      TT (0.70 V, 25 C)           546.1 ps      1,585           23.5 ps         55.6 ps
+clk      FF (0.77 V, 0 C)            438.7 ps      1,585           16.3 ps         55.6 ps
+csr_clk  SS                          727.1 ps      103             1.7 ps          111.1 ps
+csr_clk  TT                          536.8 ps      103             1.3 ps          111.1 ps
+csr_clk  FF                          422.8 ps      103             1.1 ps          111.1 ps
 =======  ==========================  ============  ==============  ==============  ========
 
-The csr_clk port registers' mean lies within 4.7 ps of the clk port
-registers' mean at every corner (0.9 ps at SS, 1.3 ps at TT, 4.7 ps at FF).
-That offset is inside the block and is covered by its own timing, so the two
-pins must be driven with their rising edges aligned. The worst clock slew at a
-register pin is 33.7 ps at TT (signoff_all_4).
+The csr_clk port registers' mean lies within 15.9 ps of the clk port
+registers' mean at every corner (6.9 ps at SS, 9.3 ps at TT, 15.9 ps at FF).
+That offset is inside the block and is covered by its own timing. The worst
+clock slew at a register pin is 56.2 ps at TT (signoff_all_5).
+
+The block times the crossings between clk and csr_clk as if the two pins were
+aligned, and its Liberty views hold no check between its internal registers
+of the two clocks, so the chip's timing cannot find the limit itself. The
+table below gives how far csr_clk may arrive at its pin later or earlier than
+the coinciding clk edge at the clk pin before a crossing fails. Each figure is
+the smaller of the two slacks that the skew takes from: for csr_clk late, the
+hold of paths from clk into csr_clk and the setup of paths from csr_clk into
+clk, and for csr_clk early the other two. They come from sign-off's slack
+tables in signoff_all_5 (``scripts/crossing_skew.py``), which hold the worst
+path of each endpoint.
+
+=====  ==========================  ======================  =======================
+Mode   Corner                      csr_clk late, at most   csr_clk early, at most
+=====  ==========================  ======================  =======================
+func   SS (0.63 V, 100 C)          69.4 ps                 73.5 ps
+func   TT (0.70 V, 25 C)           91.6 ps                 45.0 ps
+func   FF (0.77 V, 0 C)            75.8 ps                 14.5 ps
+shift  SS                          126.0 ps                73.5 ps
+shift  TT                          91.6 ps                 45.0 ps
+shift  FF                          75.8 ps                 14.5 ps
+=====  ==========================  ======================  =======================
+
+The early limit at FF is set by the hold of the register-bus crossing from
+csr_clk (u_csr_axi.request_wdata into u_csr_bridge.bus_wdata), +14.5 ps in
+sign-off. Flat timing of the same layout with the slices' netlists reads that
+crossing no lower than +11.5 ps at FF, and the same tool read it 11.9 ps below
+sign-off on release 1.1's layout (flat_hold_1), so the two pins should be
+driven with their rising edges aligned and the chip should keep csr_clk
+within 11.5 ps early and 69.4 ps late of clk at the pins.
 
 2 Resets
 ========
@@ -202,13 +231,14 @@ The top has 16 scan chains, scan_in[15:0] on the west edge and scan_out[15:0]
 on the east edge, and one scan_en on the west edge. Shift runs at 100 MHz on
 both clocks with scan_en at 1, and rst_n and csr_rst_n held high. A chain may
 pass between clk and csr_clk flip-flops, so the two clocks must have coincident
-rising edges in shift. Clock gates take scan_en on their test enable.
+rising edges in shift, within the skew that section 1 gives for shift. Clock
+gates take scan_en on their test enable.
 
 Each chain holds four of the slices' 64 chains and a sixteenth of the top's
-own flip-flops. The chains hold 8,016 to 8,018 flip-flops each (scan shift
-simulation of ``make checks`` in signoff_all_4), so a full load
-takes 8,018 shift cycles, 80.2 us at 100 MHz. The slice chains hold 1,658 or
-1,659 flip-flops each. The reset synchronizers and the SRAMs are outside the
+own flip-flops. The chains hold 8,025 or 8,026 flip-flops each (scan shift
+simulation of ``make checks`` in signoff_all_5), so a full load
+takes 8,026 shift cycles, 80.3 us at 100 MHz. The slice chains hold 1,659 or
+1,660 flip-flops each. The reset synchronizers and the SRAMs are outside the
 chains. The chain order is fixed by the flow after placement and is read from
 the netlist. A reset is required after scan before functional use.
 
