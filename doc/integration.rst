@@ -5,8 +5,8 @@ Wainfleet-POW Integration Notes
 pow_top is delivered as a hard block of 304.668 x 984.69 um in ASAP7, with the
 eight pow_slice instances and their 24 SRAMs inside it. It has one supply pair,
 a 900 MHz core clock and a 450 MHz CSR clock. The figures below come from the
-layouts that ``make signoff`` signed off in release runs at commit 0cbdf15
-(run signoff_all_4, release 1.1), unless a figure names another run.
+layouts that ``make signoff`` signed off at commit 7398a14 (run
+signoff_all_5, release 1.2), unless a figure names another run.
 
 1 Clocks
 ========
@@ -156,10 +156,10 @@ axi\_             csr_clk  1,110 ps      1,110 ps
 
 In shift every port has 4.0 ns (40% of the 10 ns period). The budgets assume a
 BUFx4_ASAP7_75t_R driving each input and 5 fF on each output. At sign-off the
-block's side closes with setup +33.9 ps at SS (prs1_desc[23]) and hold +10.4 ps
-at FF (prs1_valid) on input paths, and with setup +245.7 ps at SS
-(clu3_tx_side[0]) and hold +46.5 ps at FF (axi_wready) on output paths
-(signoff_all_4).
+block's side closes with setup +16.9 ps at SS (prs0_desc[18]) and hold +10.6 ps
+at FF (axi_awaddr[5]) on input paths, and with setup +161.6 ps at SS
+(clu1_rx_credit) and hold +48.7 ps at FF (axi_wready) on output paths
+(signoff_all_5).
 
 4 Cluster links
 ===============
@@ -217,8 +217,8 @@ M9 straps, 1.8 um wide and running nearly the full height of the die, 53 on VDD 
 54 on VSS, a VDD and VSS pair every 5.6 um (signoff_all_2). A bump array on
 another grid needs the top's grid and drop analysis to be redone.
 
-In the lock storm the block draws 223.4 mW at SS, which is 355 mA at 0.63 V,
-or about 3.0 mA a VDD bump (signoff_all_4). The
+In the lock storm the block draws 218.8 mW at SS, which is 347 mA at 0.63 V,
+or about 2.9 mA a VDD bump (signoff_all_5). The
 static drop is limited to 3% of the supply on each rail at 1.25 times that
 power, measured from the bumps, so the package and the bumps themselves are
 outside it. The block's own share and its results are given in the
@@ -281,10 +281,13 @@ at the top.
 
 The top's Liberty views were timed alone against sign-off's timing of the
 same layout at the worst arc of each port group, setup and hold, at SS and FF
-(run views_4, on the layout of release 1.1). All agree within 1.4 ps, and no
-port of the views has negative slack with the budgets of section 3. Input
-hold at FF is the thinnest figure, with +10.4 ps at prs1_valid in sign-off and
-+9.0 ps in the view.
+(run views_5, on the layout of release 1.2). Thirteen of the 14 group arcs
+agree within 0.3 ps at each corner. The scan group's setup arc reads 7.7 ps
+(SS) and 6.1 ps (FF) below sign-off at scan_in[9], on the safe side and with
+over 200 ps of slack, which misses the 5 ps that these notes aim at. No port
+of the views has negative slack with the budgets of section 3. Input hold at
+FF is the thinnest figure, with +10.6 ps at axi_awaddr[5] in sign-off and
++10.7 ps in the view.
 
 The SRAMs have no layout in the kit, so both GDS files hold them as empty
 cells named fakeram_256x128 and fakeram_256x64, which must be merged with the
@@ -293,9 +296,9 @@ kit has one set of extraction rules, so a single extraction serves the SS, TT
 and FF corners at both levels.
 
 Sign-off runs its DRC deck on sampled windows of the GDS, 614 of the top's
-3,069 and 49 of the slice's 242 (signoff_all_4), so a DRC run over the whole
-GDS remains to be done. Both levels gave SIGNOFF PASS in release runs in
-signoff_all_4 (commit 0cbdf15, release 1.1).
+3,069 and 49 of the slice's 242 (signoff_all_5), so a DRC run over the whole
+GDS remains to be done. Both levels gave SIGNOFF PASS in signoff_all_5
+(commit 7398a14, release 1.2).
 
 10 Estimates
 ============
@@ -308,7 +311,7 @@ The figures below rest on estimates.
   those corners.
 - The SRAM power is partly assumed. Sign-off adds 3.2 mW for each
   fakeram_256x128 and 1.8 mW for each fakeram_256x64 to the power that the
-  typical views state, 65.6 mW of the block's 223.4 mW (Wainfleet-POW
+  typical views state, 65.6 mW of the block's 218.8 mW (Wainfleet-POW
   Specification, section 5.3).
 - The power comes from a simulation without cell delays, so glitch power is
   left out, and each slice is counted at the power of the slice testbench's

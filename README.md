@@ -10,125 +10,133 @@ flow in sequence. It is built in ASAP7 at 900 MHz as two levels: `pow_slice`,
 hardened and placed eight times with three SRAMs each, and `pow_top`, a
 304.668 x 984.69 um block.
 
-<img src="doc/top_layout.png" alt="pow_top as signed off in release 1.1 (signoff_all_4, commit 0cbdf15)" width="160">
+<img src="doc/top_layout.png" alt="pow_top as signed off in release 1.2 (signoff_all_5, commit 7398a14)" width="160">
 
 The specification, interface, integration notes, protocol models and review
 table are in `doc/` (reStructuredText). The run records are in `runs/`, with
 their table in `runs/index.rst`. The tools and their versions are in
 `tools/README.rst`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 0cbdf15. `SIGNOFF_SLICE=release SIGNOFF_TOP=release
-make signoff` from a clean clone of that commit (run signoff_all_4) gave
-SIGNOFF PASS on `pow_slice` and on `pow_top`, both as release runs (the
-release bars: nothing open, every main figure within 2% of runs/signoff.csv),
-and every project step after them passed. The slice's layout is release
-1.0's (rebuilt at dba0373 byte for byte); the top's is new. Every figure
-below is from that run unless the source names another. The release runs
-compared their figures with runs/signoff.csv at 0cbdf15 (the top's rows from
-sign-off's recorded checks on the same layout in top_clocks_1, its power row
-still release 1.0's 221.6 mW) and could not write it. A recorded power check
-on the release build at 0cbdf15 then wrote the power row, 223.38 mW, equal to
-the release run's (signoff_all_4 gives each row's source).
+Release 1.2's design and layouts are those of commit 7398a14.
+`SIGNOFF_RECORD=1 make signoff` from a clean clone of that commit (run
+signoff_all_5) gave SIGNOFF PASS on `pow_slice` and on `pow_top`, and wrote
+their figures to runs/signoff.csv. The project steps passed but one: the
+four-state check's failing case still held release 1.1's egress unit and
+failed for another reason; it was made again from the repaired unit
+(14e2ee5), and `make checks` then passed on the same build. The commits after
+7398a14 change no RTL, constraint or flow file: they add the slice bench run
+egress_slots, that failing case, the crossing-skew script, documents and
+records. Every figure below is from signoff_all_5 unless the
+source names another. No release-bar run (`--release`) of 1.2 has been made.
 
-Release 1.0 is commit dba0373 (layouts signed off at 05f9b69 in signoff_all_2,
-top release run top_release_1). To rebuild it: check out dba0373 and run
-`SIGNOFF_TOP=release make signoff`. The flow's stages rerun by content and
-the GDS carries no time stamps, so an unchanged layout rebuilds byte for byte
-(repro_1, at 3a6f1cf); top_buffers_2 rebuilt the 1.0 top and read its repair
-counts again (23,353 and 72,490).
+Release 1.1 is commit 0cbdf15 (signoff_all_4, release runs of both levels),
+and release 1.0 is commit dba0373. Each rebuilds from its commit with
+`SIGNOFF_SLICE=release SIGNOFF_TOP=release make signoff`; the flow's stages
+rerun by content and the GDS carries no time stamps (repro_1). Release 1.1's
+hold ECO list is kept as `flow/pow_top/eco_hold_1.1.tsv` outside the build;
+at 0cbdf15 it is `flow/pow_top/eco_hold.tsv`.
 
-What 1.1 changed against 1.0, at the top (the slice is unchanged):
+What 1.2 changed against 1.1, each with a test of the project's testbench of
+that level that fails on 1.1's RTL and passes on 1.2's (the records give the
+messages):
 
-| Figure | Release 1.0 | Release 1.1 | Runs |
-|---|---|---|---|
-| Timing-repair cells, all | 23,353 | 19,411 | top_buffers_1, top_buffers_2, top_clocks_1 |
-| of them setup rebuffering | 8,888 | 0 | top_buffers_2 |
-| of them hold (flow and ECO) | 8,661 + 0 | 8,534 + 41 | top_buffers_2, top_slack_6 |
-| of them slew and load | 5,721 | 10,737 | top_buffers_2 |
-| of them setup remapping | 83 | 99 | top_buffers_2 |
-| Top standard cells after layout | 72,490 | 68,742 | top_buffers_2, top_clocks_1 |
-| Top cell area | 12,985 um2 | 13,241 um2 | signoff_all_2, signoff_all_4 |
-| Top's own power, lock storm at SS | 28.35 mW | 30.14 mW (aim missed) | top_buffers_2, signoff_all_4 |
-| Whole block's power, lock storm at SS | 221.6 mW | 223.4 mW (aim missed) | signoff_all_2, signoff_all_4 |
-| Setup at SS (sign-off) | +34.6 ps | +33.9 ps | signoff_all_2, signoff_all_4 |
-| Hold at FF (sign-off) | +1.9 ps | +9.5 ps | signoff_all_2, signoff_all_4 |
-| Static IR drop of the top, VDD / VSS | 0.50% / 0.76% | 0.46% / 0.74% | signoff_all_2, signoff_all_4 |
-| Wire length of the top | 1.695 m | 1.755 m | signoff_all_2, signoff_all_4 |
-| Hand-off SPEF and views | router's extraction | sign-off's extraction; group arcs within 1.4 ps of sign-off | views_1, views_4 |
+| Change | Test or check | Record |
+|---|---|---|
+| An ordered flow retires in the completion slot whose pop empties its reorder list, so write-backs follow the order of retires | slice runs ordered_retire, retire_order | retire_order_1 |
+| Link order by arrival stamps compared modulo their range, for any waiting time | top run link_order | top_repairs_1 |
+| A cluN_rx_credit pulse counts as held from the cycle in which a beat sent with it can arrive | top runs rx_credit_start, rx_credit_traffic | top_repairs_1 |
+| rst_n reaches the AXI4-Lite slave only through bridge_up; each clk synchronizer feeds one plain register | `make reset-fanout` on the final netlist | top_repairs_1 |
+| No reset repeats a bridge request | top run csr_reset_write | top_repairs_1 |
+| csr_rst_n's wire bounded by the clk period | constraints | top_repairs_1 |
+| The slice's clock pin on its west edge, checked there by the floorplan check | `make check-floorplan` | signoff_all_5 |
+| Slice unread-input waiver names csr_wdata[31:7] only | sign-off's structure check | signoff_all_5 |
+| Flat timing adds hold at SS in func and shift | `make flat-timing` | signoff_all_5 |
+| A new hold ECO list for the new layout (15 buffers) | sign-off's slack check | top_slack_7 |
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Slice setup at SS / hold at FF | +54.7 / +11.5 ps | +38.4 / +11.4 ps |
+| Top setup at SS / hold at FF | +33.9 / +9.5 ps | +16.9 / +10.6 ps |
+| Top's own power, lock storm at SS | 30.14 mW | 27.88 mW |
+| Whole block's power, lock storm at SS | 223.4 mW | 218.8 mW |
+| Slice power, workload | 24.16 mW | 23.86 mW |
+| Static IR drop of the top, VDD / VSS | 0.46% / 0.74% | 0.61% / 0.70% |
+| Top wire length | 1.755 m | 1.719 m |
+| Top timing-repair cells / standard cells | 19,411 / 68,742 | 17,182 / 66,542 |
+| Top's worst clock-pin slew at TT | 33.7 ps | 56.2 ps |
+| csr_clk early against clk, at FF (integration notes, section 1) | 3.1 ps before the ECO | 14.5 ps |
+
+The top's worst setup lies on u_ingress.pair_key[0][14] and [10], two parser
+inputs that the ECO buffered for hold (+7.4 and +7.8 ps before it); a round
+with a 5 ps target would have kept setup near +43 ps (top_slack_7).
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slice | 900 MHz, setup at SS, hold at FF | setup +54.7 ps, hold +11.5 ps | signoff_all_4, 0cbdf15 |
-| Core clock, top | 900 MHz, setup at SS, hold at FF | setup +33.9 ps, hold +9.5 ps | signoff_all_4, 0cbdf15 |
-| Flat timing across both levels | no negative slack | setup +30.4 ps at SS, hold +2.3 ps at FF (flat_hold_1 gives the cause of the lower hold) | signoff_all_4, 0cbdf15 |
-| Free-lock latency | at most 6 cycles | 6 | signoff_all_4 (slice bench, workload) |
-| Slice saturated rate | at least 0.5 a cycle | 0.500 | signoff_all_4 (slice bench, saturation) |
-| Lock-storm rate | at least 2.0 a cycle | 2.000 | signoff_all_4 (top bench, lock_storm) |
-| Static IR drop, slice share | 0.8% at the workload's power | 0.33% VDD, 0.32% VSS (estimate) | signoff_all_4, 0cbdf15 |
-| Static IR drop, top share | 1.6% at the workload's power | 0.46% VDD, 0.74% VSS (estimate) | signoff_all_4, 0cbdf15 |
-| Static IR drop, both levels at 1.25 times the power | 3% per rail | 0.98% VDD, 1.32% VSS (estimate) | signoff_all_4, specification 5.4 |
-| Power at SS, lock storm | (for IR) | 223.4 mW, of which slices 8 x 24.16 mW (estimate) | signoff_all_4, 0cbdf15 |
-| Slice cells | 48,000 planned, 72,000 bar | 39,451 | signoff_all_4, 0cbdf15 |
-| Top own cells after synthesis | 32,000 planned, 48,000 bar | 45,458 | signoff_all_4, 0cbdf15 |
-| Top timing-repair cells after layout | aim of 20,000 | 19,411 | top_clocks_1, 0cbdf15 layout |
-| Top's own power in the lock storm | aim: below release 1.0's 28.35 mW | 30.14 mW; best seen 29.28 mW on a layout that misses setup | signoff_all_4, top_power_1 |
-| Top hold at FF | aim of +5.0 ps | +9.5 ps | signoff_all_4, 0cbdf15 |
-| Top views against sign-off | 5 ps at each port group's worst arc | within 1.4 ps | views_4 |
-| Slice utilization | 54% | 55.5% (cells, taps, macros) | slice_signoff_1, e51a78b |
-| Slice outline | about 2:1, at least 92 um tall | 214.92 x 107.46 um core | slice_signoff_1, e51a78b |
-| Channels between slices | at most 12 um | 11.34 um | signoff_all_4 (check of channels) |
-| SLVT share | at most 28% | slice 5.0%, top 4.0% (final netlists) | signoff_all_4 (check-slvt) |
-| Line coverage | at least 90% | slice 100%, top 99.3% | signoff_all_4, 0cbdf15 |
-| Mutants caught | 85% all, 70% control | slice 28 of 30, 17 of 20; top 27 of 30, 18 of 20 | signoff_all_4 |
+| Core clock, slice | 900 MHz, setup at SS, hold at SS and FF | setup +38.4 ps, hold +11.4 ps (FF), +29.1 ps (SS) | signoff_all_5, 7398a14 |
+| Core clock, top | 900 MHz, setup at SS, hold at SS and FF | setup +16.9 ps, hold +10.6 ps (FF), +21.0 ps (SS) | signoff_all_5, 7398a14 |
+| Flat timing across both levels | no negative slack | setup +18.5 ps at SS (+34.1 ps between registers); hold +21.0 ps at SS in func and in shift, +10.5 ps at FF in func and in shift | signoff_all_5, 7398a14 |
+| Free-lock latency | at most 6 cycles | 6 | signoff_all_5 (slice bench, workload) |
+| Slice saturated rate | at least 0.5 a cycle | 0.500 | signoff_all_5 (slice bench, saturation) |
+| Lock-storm rate | at least 2.0 a cycle | 2.000 | signoff_all_5 (top bench, lock_storm) |
+| Static IR drop, slice share | 0.8% at the workload's power | 0.33% VDD, 0.32% VSS (estimate) | signoff_all_5, 7398a14 |
+| Static IR drop, top share | 1.6% at the workload's power | 0.61% VDD, 0.70% VSS (estimate) | signoff_all_5, 7398a14 |
+| Static IR drop, both levels at 1.25 times the power | 3% per rail | 1.18% VDD, 1.27% VSS (estimate) | signoff_all_5, specification 5.4 |
+| Power at SS, lock storm | (for IR) | 218.8 mW, of which slices 8 x 23.86 mW (estimate) | signoff_all_5, 7398a14 |
+| Slice cells | 48,000 planned, 72,000 bar | 39,369 | signoff_all_5, 7398a14 |
+| Top own cells after synthesis | 32,000 planned, 48,000 bar | 45,497 | signoff_all_5, 7398a14 |
+| Top timing-repair cells after layout | aim of 20,000 | 17,182 (hold 6,746 and 15 by ECO, slew and load 10,380, setup remapping 41) | scripts/count_buffers.py on signoff_all_5's final netlist |
+| Top's own power in the lock storm | aim: below release 1.0's 28.35 mW | 27.88 mW | signoff_all_5 |
+| Top hold at FF | aim of +5.0 ps | +10.6 ps | signoff_all_5, 7398a14 |
+| Top views against sign-off | 5 ps at each port group's worst arc | 13 of 14 arcs within 0.3 ps; scan setup 7.7 ps (SS), 6.1 ps (FF): missed | views_5 |
+| Slice utilization | 54% | 56.0% (cells, taps, macros) | signoff_all_5 |
+| Slice outline | about 2:1, at least 92 um tall | 214.92 x 107.46 um core | signoff_all_5 |
+| Slice pins | inputs west, outputs east, register bus south | 700 pins on their sides, clk on the west edge | signoff_all_5 (check-floorplan) |
+| Channels between slices | at most 12 um | 11.34 um | signoff_all_5 (check of channels) |
+| SLVT share | at most 28% | slice 1.9%, top 2.2% (final netlists) | signoff_all_5 (check-slvt) |
+| Line coverage | at least 90% | slice 100%, top 99.3% | signoff_all_5, 7398a14 |
+| Mutants caught | 85% all, 70% control | slice 26 of 30, 17 of 20; top 26 of 30, 18 of 20 | signoff_all_5 |
 
-The IR maps of that run are in `runs/img/*_ir_*_signoff_all_4.png`.
+The IR maps of that run are in `runs/img/*_ir_*_signoff_all_5.png`.
 
 ## Status
 
-Closed in release 1.1 (0cbdf15):
+Closed in release 1.2 (7398a14, signoff_all_5):
 
 - Both levels signed off by one `make signoff` from a clean clone, with both
-  sign-off runs under the release bars (signoff_all_4), and every finding of
-  the design review passes its run at that commit (review_2).
-- The hand-off SPEF of both levels comes from the flow's extract stage, which
-  writes sign-off's own extraction byte for byte but the date line, and the
-  Liberty views are built on it. The top's views agree with sign-off within
-  1.4 ps at the worst arc of every port group at SS and FF, with no negative
-  slack (views_4; integration notes, section 9).
-- The top's repair was reworked class by class (top_buffers_2): setup by
-  sizing first, hold on estimated wires only beyond -15 ps, scan leaves
-  ordered by clock arrival, a hold ECO of 41 buffers from sign-off's slack
-  tables (top_slack_6). Timing-repair cells fell from 23,353 to 19,411 (aim
-  20,000), standard cells from 72,490 to 68,742, and hold at FF rose from
-  +1.9 ps to +9.5 ps (aim +5.0 ps).
-- The route stage moves a port register up its clock tree only beyond 45 ps
-  late, which ended the clock-pin slew miss of signoff_all_3 (60.5 ps against
-  60 ps; now 33.7 ps) (top_clocks_1).
-- `make ci` passed from a clean clone with an empty HOME at 0cbdf15 (12 of
-  12 steps, 15 minutes 19 seconds; review_2).
-- Flat timing reads hold at FF 11.9 ps below sign-off on the register bus
-  crossing from csr_clk (+2.3 ps against +14.2 ps at
-  u_csr_bridge.bus_wdata[22]) because the flow's tool times the shared-net
-  inputs of one OA222x2 as switching together, which sign-off's timer does
-  not (flat_hold_1). The flat check keeps the more pessimistic reading.
-- signoff/pending is empty.
+  sign-off runs recording their figures (SIGNOFF PASS, 28 and 29 checks).
+- The repairs in the table above, each with its test; the netlist shows
+  rst_n's assertion reaching the AXI4-Lite slave only through
+  u_reset.core_hold_n and u_csr_bridge.bridge_up (top_repairs_1).
+- The slice's clock pin is on the west edge, as the pin tables give it.
+- The slice's unread-input waiver covers csr_wdata[31:7] only, and sign-off's
+  structure check passes with it.
+- Flat timing judges hold at SS in both modes, and passes all five analyses.
+- The top's own power in the lock storm is 27.88 mW, below release 1.0's
+  28.35 mW, which meets the aim that release 1.1 missed.
+- The csr_clk skew against clk that the block tolerates is given per mode and
+  corner in the integration notes, section 1.
 
 Open items:
 
-- The top's own power in the lock storm is 30.14 mW against 28.35 mW at
-  release 1.0 (223.4 mW against 221.6 mW in all), so the aim of less power
-  than release 1.0 is missed after three attempts: sizing first
-  (top_buffers_2), power recovery at the route stage, which changed no cell,
-  and slack spent for area and power from placement on, which reached
-  29.28 mW and 14,661 repair cells but missed setup by 6.7 ps at the
-  u_ingress.pair_key inputs (top_power_1). Sign-off's power table puts
-  14.4 mW in flip-flops and clock buffers, which sizing does not change, and
-  10.2 mW in the slew and load buffers on the long nets between the slices
-  and the ports.
+- The top's views miss the 5 ps target on the scan group's setup arc (7.7 ps
+  at SS, 6.1 ps at FF, on the safe side; views_5); it stands in
+  signoff/pending, and its cause has not been traced.
+- The hold ECO's target of 10 ps put buffers on two parser inputs whose hold
+  was already +7.4 and +7.8 ps, and took top setup from +43.2 to +16.9 ps
+  (top_slack_7). A round with a 5 ps target needs a new sign-off run of the
+  top.
+- The top's worst clock-pin slew at TT rose to 56.2 ps (limit 60 ps) at
+  g_rx[0].u_rx_link.in_data[13]; the cause has not been traced.
+- `make ci` at the final commit judges the slice's new egress_slots run and
+  the mutant check with it; signoff_all_5 ran before that run was added.
+- Mutant survivors stay listed: slice 0, 4, 90 and 97 as in earlier runs, and
+  14, 30 and 91 until egress_slots is judged by a mutant run; top 0 (a
+  core_recorded flag of one slice copy), 2, 6 and 26 (shown equivalent at the
+  top's ports for 2, 6 and 26 in mutants_4), 91 and 94 (mutants_3).
 - Clocking the top's input registers early did not hold after routing
   (top_buffers_2, H1), and the dispatch queues' entries keep some 3,500 hold
   cells against the skew between their gated branches.
@@ -137,9 +145,6 @@ Open items:
   port and the logic that serves only it should be removed from the slice.
   That change needs a new layout and sign-off of both levels and has not been
   made.
-- Mutant survivors stay listed: top 2, 6 and 26 were shown equivalent at the
-  top's ports (mutants_4), 91 and 94 stand as mutants_3 describes them; the
-  slice's survivors 0, 4, 90, 95 and 109 as its runs list them.
 - Sign-off's DRC deck runs on sampled windows (614 of the top's 3,069, 49 of
   the slice's 242); a run over the whole GDS has not been done.
 - A slice's power is counted from the slice bench's own workload run, not
@@ -147,7 +152,9 @@ Open items:
 - scripts/reference_arrivals.tcl, scripts/flat_timing.tcl and
   scripts/port_reference.tcl each repeat the same input check and LEF and
   Liberty reading, and `pin_clock_arrival`, which flow/lib/scan.tcl calls,
-  is defined in the top's setup.tcl; both belong in shared files.
+  is defined in the top's setup.tcl; both belong in shared files. The route
+  stage's late margin for port registers is the literal 45.0, where it could
+  be derived from the period.
 
 ## Use
 
@@ -163,6 +170,7 @@ Open items:
     make checks      # the project's own checks on what is built
     make flat-timing # timing across both levels on the final netlists
     make ir-maps     # IR maps from the sign-off runs' drop results
+    make reset-fanout # registers that each asynchronously cleared flop reaches
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, the slice flow through placement with its checks, the floorplan
