@@ -98,7 +98,7 @@ with a 5 ps target would have kept setup near +43 ps (top_slack_7).
 | Channels between slices | at most 12 um | 11.34 um | signoff_all_5 (check of channels) |
 | SLVT share | at most 28% | slice 1.9%, top 2.2% (final netlists) | signoff_all_5 (check-slvt) |
 | Line coverage | at least 90% | slice 100%, top 99.3% | signoff_all_5, 7398a14 |
-| Mutants caught | 85% all, 70% control | slice 26 of 30, 17 of 20; top 26 of 30, 18 of 20 | signoff_all_5 |
+| Mutants caught | 85% all, 70% control | slice 28 of 30, 18 of 20 (with egress_slots; 26 and 17 in signoff_all_5); top 26 of 30, 18 of 20 | make ci at 14e2ee5 (slice), signoff_all_5 (top) |
 
 The IR maps of that run are in `runs/img/*_ir_*_signoff_all_5.png`.
 
@@ -131,12 +131,11 @@ Open items:
   top.
 - The top's worst clock-pin slew at TT rose to 56.2 ps (limit 60 ps) at
   g_rx[0].u_rx_link.in_data[13]; the cause has not been traced.
-- `make ci` at the final commit judges the slice's new egress_slots run and
-  the mutant check with it; signoff_all_5 ran before that run was added.
-- Mutant survivors stay listed: slice 0, 4, 90 and 97 as in earlier runs, and
-  14, 30 and 91 until egress_slots is judged by a mutant run; top 0 (a
-  core_recorded flag of one slice copy), 2, 6 and 26 (shown equivalent at the
-  top's ports for 2, 6 and 26 in mutants_4), 91 and 94 (mutants_3).
+- Mutant survivors stay listed: slice 0, 4, 90 and 97 as in earlier runs
+  (the slice run egress_slots, added after signoff_all_5, caught 14, 30 and
+  91 in the mutant check of `make ci` at 14e2ee5); top 0 (a core_recorded
+  flag of one slice copy, new in signoff_all_5), 2, 6 and 26 (2, 6 and 26
+  shown equivalent at the top's ports in mutants_4), 91 and 94 (mutants_3).
 - Clocking the top's input registers early did not hold after routing
   (top_buffers_2, H1), and the dispatch queues' entries keep some 3,500 hold
   cells against the skew between their gated branches.
