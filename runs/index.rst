@@ -62,6 +62,7 @@ top_repairs_1          pow_top    17f9f8a     function, netlist  --        --   
 top_slack_7            pow_top    17f9f8a     sign-off timing    0 (+43)   0         +3.1      none      0      203,789
 signoff_all_5          both       7398a14     SIGNOFF PASS both  0 (+17)   0         +10.6     none      0      203,790
 views_5                pow_top    7398a14     views, timing      --        --        --        --        --     --
+mutants_5              both       14e2ee5     function           --        --        --        --        --     --
 =====================  =========  ==========  =================  ========  ========  ========  ========  =====  ===========
 
 The records are in this folder under the run's name. A positive WNS is shown

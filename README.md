@@ -115,6 +115,8 @@ Closed in release 1.2 (7398a14, signoff_all_5):
 - The slice's unread-input waiver covers csr_wdata[31:7] only, and sign-off's
   structure check passes with it.
 - Flat timing judges hold at SS in both modes, and passes all five analyses.
+- `make ci` passed from a clean clone of 14e2ee5 with an empty HOME (12 of
+  12 steps, 13 minutes 30 seconds; mutants_5).
 - The top's own power in the lock storm is 27.88 mW, below release 1.0's
   28.35 mW, which meets the aim that release 1.1 missed.
 - The csr_clk skew against clk that the block tolerates is given per mode and
