@@ -27,8 +27,8 @@ four-state check's failing case still held release 1.1's egress unit and
 failed for another reason; it was made again from the repaired unit
 (14e2ee5), and `make checks` then passed on the same build. The commits after
 7398a14 change no RTL, constraint or flow file: they add the slice bench run
-egress_slots, that failing case, the crossing-skew script, documents and
-records. Every figure below is from signoff_all_5 unless the
+egress_slots, that failing case, the crossing-skew script, a pending row,
+documents and records. Every figure below is from signoff_all_5 unless the
 source names another. No release-bar run (`--release`) of 1.2 has been made.
 
 Release 1.1 is commit 0cbdf15 (signoff_all_4, release runs of both levels),
@@ -66,7 +66,6 @@ messages):
 | Top wire length | 1.755 m | 1.719 m |
 | Top timing-repair cells / standard cells | 19,411 / 68,742 | 17,182 / 66,542 |
 | Top's worst clock-pin slew at TT | 33.7 ps | 56.2 ps |
-| csr_clk early against clk, at FF (integration notes, section 1) | 3.1 ps before the ECO | 14.5 ps |
 
 The top's worst setup lies on u_ingress.pair_key[0][14] and [10], two parser
 inputs that the ECO buffered for hold (+7.4 and +7.8 ps before it); a round
