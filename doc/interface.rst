@@ -731,6 +731,7 @@ With csr_rst_n asserted alone, the slave's state is cleared and a response not
 yet taken is lost. A write whose register bus request, or top register write,
 was issued before the bridge's clk half entered reset takes effect, and any
 other write does not. The register then holds either its old or its new value.
+A reset of either domain never issues a request a second time.
 
 With both asserted, the whole block is cleared and no response is given.
 
