@@ -78,7 +78,8 @@
       "+test=link_order",
       "+test=rx_credit_start",
       "+test=rx_credit_traffic",
-      "+test=csr_reset_write"
+      "+test=csr_reset_write",
+      "+test=core_recorded"
     ]
   },
   "spec": "doc/specification.rst",

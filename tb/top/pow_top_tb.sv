@@ -2164,6 +2164,50 @@ module pow_top_tb;
   endtask
 
   // ==========================================================================
+  // core_recorded: HOLDER of every entry from reset, and of slice 2 after its
+  // atomic flows have held, been assigned and freed their entries
+  // ==========================================================================
+  localparam int RECORDED_SLICE = 2;
+  localparam int RECORDED_COUNT = 120;
+
+  task automatic slice_holder_scan(int s);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    for (int e = 0; e < CAM_ENTRIES; e++) begin
+      expect_write(slice_addr(s, W_HOLDER), e, 4'hF, OKAY, "HOLDER selector");
+      axi_read(slice_addr(s, W_HOLDER), data, resp, done);
+      if (!done || resp !== OKAY) fail($sformatf("slice %0d HOLDER read: done %b resp %b", s, done, resp));
+      else check_holder_fields(s, e, data, 1'b1);
+    end
+  endtask
+
+  task automatic run_core_recorded();
+    holder_scan(CAM_ENTRIES - 1, 0, '1);
+    $display("core_recorded: HOLDER of every entry read from reset by cycle %0d", cycle);
+
+    // Atomic flows only, all in one slice
+    gen_slice = RECORDED_SLICE;
+    fill_pools(12, 0, gen_slice);
+    distinct_tags = 1'b1;
+    set_traffic(GEN_SLICE, RECORDED_COUNT, 0, 0, 100, 0, 0, 0);
+    set_service(1, 20, 1, 20);
+    run_until_generated(4000);
+    drain(3000);
+    distinct_tags = 1'b0;
+    if (accepted_total != RECORDED_COUNT || model[gen_slice].arrivals != RECORDED_COUNT ||
+        model[gen_slice].releases != RECORDED_COUNT) begin
+      fail($sformatf("slice %0d took %0d arrivals and %0d releases, %0d of %0d descriptors accepted", gen_slice,
+                     model[gen_slice].arrivals, model[gen_slice].releases, accepted_total, RECORDED_COUNT));
+    end
+    check_idle_registers();
+    check_slice_registers(gen_slice, 0);
+    slice_holder_scan(gen_slice);
+    $display("core_recorded: %0d atomic descriptors through slice %0d, HOLDER read again by cycle %0d",
+             accepted_total, gen_slice, cycle);
+  endtask
+
+  // ==========================================================================
   // csr: registers, windows, decode and error bits
   // ==========================================================================
   task automatic run_csr();
@@ -3089,6 +3133,7 @@ module pow_top_tb;
       "rx_credit_start":     run_rx_credit_start();
       "rx_credit_traffic":   run_rx_credit_traffic();
       "csr_reset_write":     run_csr_reset_write();
+      "core_recorded":       run_core_recorded();
       default:               fail($sformatf("unknown test %0s", test_name));
     endcase
 
