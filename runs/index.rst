@@ -63,6 +63,7 @@ top_slack_7            pow_top    17f9f8a     sign-off timing    0 (+43)   0    
 signoff_all_5          both       7398a14     SIGNOFF PASS both  0 (+17)   0         +10.6     none      0      203,790
 views_5                pow_top    7398a14     views, timing      --        --        --        --        --     --
 mutants_5              both       14e2ee5     function           --        --        --        --        --     --
+mutants_6              both       2c76496     function           --        --        --        --        --     --
 =====================  =========  ==========  =================  ========  ========  ========  ========  =====  ===========
 
 The records are in this folder under the run's name. A positive WNS is shown

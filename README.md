@@ -27,7 +27,7 @@ four-state check's failing case still held release 1.1's egress unit and
 failed for another reason; it was made again from the repaired unit
 (14e2ee5), and `make checks` then passed on the same build. The commits after
 7398a14 change no RTL, constraint or flow file: they add the slice bench run
-egress_slots, that failing case, the crossing-skew script, a pending row,
+egress_slots, the top bench run core_recorded, that failing case, the crossing-skew script, a pending row,
 documents and records. Every figure below is from signoff_all_5 unless the
 source names another. No release-bar run (`--release`) of 1.2 has been made.
 
@@ -97,7 +97,7 @@ with a 5 ps target would have kept setup near +43 ps (top_slack_7).
 | Channels between slices | at most 12 um | 11.34 um | signoff_all_5 (check of channels) |
 | SLVT share | at most 28% | slice 1.9%, top 2.2% (final netlists) | signoff_all_5 (check-slvt) |
 | Line coverage | at least 90% | slice 100%, top 99.3% | signoff_all_5, 7398a14 |
-| Mutants caught | 85% all, 70% control | slice 28 of 30, 18 of 20 (with egress_slots; 26 and 17 in signoff_all_5); top 26 of 30, 18 of 20 | make ci at 14e2ee5 (slice), signoff_all_5 (top) |
+| Mutants caught | 85% all, 70% control | slice 28 of 30, 18 of 20 (with egress_slots; 26 and 17 in signoff_all_5); top 27 of 30, 18 of 20 (with core_recorded; 26 and 18 in signoff_all_5) | make ci at 2c76496 (mutants_6) |
 
 The IR maps of that run are in `runs/img/*_ir_*_signoff_all_5.png`.
 
@@ -114,8 +114,8 @@ Closed in release 1.2 (7398a14, signoff_all_5):
 - The slice's unread-input waiver covers csr_wdata[31:7] only, and sign-off's
   structure check passes with it.
 - Flat timing judges hold at SS in both modes, and passes all five analyses.
-- `make ci` passed from a clean clone of 14e2ee5 with an empty HOME (12 of
-  12 steps, 13 minutes 30 seconds; mutants_5).
+- `make ci` passed from a clean clone of 2c76496 with an empty HOME (12 of
+  12 steps, 17 minutes 24 seconds beside a sign-off run; mutants_6).
 - The top's own power in the lock storm is 27.88 mW, below release 1.0's
   28.35 mW, which meets the aim that release 1.1 missed.
 - The csr_clk skew against clk that the block tolerates is given per mode and
@@ -134,9 +134,12 @@ Open items:
   g_rx[0].u_rx_link.in_data[13]; the cause has not been traced.
 - Mutant survivors stay listed: slice 0, 4, 90 and 97 as in earlier runs
   (the slice run egress_slots, added after signoff_all_5, caught 14, 30 and
-  91 in the mutant check of `make ci` at 14e2ee5); top 0 (a core_recorded
-  flag of one slice copy, new in signoff_all_5), 2, 6 and 26 (2, 6 and 26
-  shown equivalent at the top's ports in mutants_4), 91 and 94 (mutants_3).
+  91 in the mutant check of `make ci` at 14e2ee5); top 2, 6 and 26 (shown
+  equivalent at the top's ports in mutants_4, on RTL before release 1.1;
+  survivor 2 now lies in the rewritten link scheduler, in a reset branch of
+  the same form, and was not simulated again) and 91 and 94 (mutants_3). The
+  top run core_recorded, added after signoff_all_5, caught top survivor 0 in
+  `make ci` at 2c76496 (mutants_6).
 - Clocking the top's input registers early did not hold after routing
   (top_buffers_2, H1), and the dispatch queues' entries keep some 3,500 hold
   cells against the skew between their gated branches.
