@@ -64,6 +64,8 @@ signoff_all_5          both       7398a14     SIGNOFF PASS both  0 (+17)   0    
 views_5                pow_top    7398a14     views, timing      --        --        --        --        --     --
 mutants_5              both       14e2ee5     function           --        --        --        --        --     --
 mutants_6              both       2c76496     function           --        --        --        --        --     --
+signoff_all_6          both       2c76496     SIGNOFF PASS both  0 (+17)   0         +10.6     none      0      203,790
+views_6                pow_top    2c76496     views, timing      --        --        --        --        --     --
 =====================  =========  ==========  =================  ========  ========  ========  ========  =====  ===========
 
 The records are in this folder under the run's name. A positive WNS is shown

@@ -29,7 +29,11 @@ failed for another reason; it was made again from the repaired unit
 7398a14 change no RTL, constraint or flow file: they add the slice bench run
 egress_slots, the top bench run core_recorded, that failing case, the crossing-skew script, a pending row,
 documents and records. Every figure below is from signoff_all_5 unless the
-source names another. No release-bar run (`--release`) of 1.2 has been made.
+source names another. `SIGNOFF_SLICE=release SIGNOFF_TOP=release make
+signoff` from a clean clone of 2c76496, in an empty build folder (run
+signoff_all_6), rebuilt both layouts from the committed files, gave SIGNOFF
+PASS on both levels under the release bars (records 16 of 16 and 19 of 19),
+passed every project step, and repeated every figure of signoff_all_5.
 
 Release 1.1 is commit 0cbdf15 (signoff_all_4, release runs of both levels),
 and release 1.0 is commit dba0373. Each rebuilds from its commit with
@@ -90,7 +94,7 @@ with a 5 ps target would have kept setup near +43 ps (top_slack_7).
 | Top timing-repair cells after layout | aim of 20,000 | 17,182 (hold 6,746 and 15 by ECO, slew and load 10,380, setup remapping 41) | scripts/count_buffers.py on signoff_all_5's final netlist |
 | Top's own power in the lock storm | aim: below release 1.0's 28.35 mW | 27.88 mW | signoff_all_5 |
 | Top hold at FF | aim of +5.0 ps | +10.6 ps | signoff_all_5, 7398a14 |
-| Top views against sign-off | 5 ps at each port group's worst arc | 13 of 14 arcs within 0.3 ps; scan setup 7.7 ps (SS), 6.1 ps (FF): missed | views_5 |
+| Top views against sign-off | 5 ps at each port group's worst arc | 13 of 14 arcs within 0.3 ps; scan setup 7.7 ps (SS), 6.1 ps (FF): missed, at four scan inputs with long pin wires | views_5, views_6 (cause) |
 | Slice utilization | 54% | 56.0% (cells, taps, macros) | signoff_all_5 |
 | Slice outline | about 2:1, at least 92 um tall | 214.92 x 107.46 um core | signoff_all_5 |
 | Slice pins | inputs west, outputs east, register bus south | 700 pins on their sides, clk on the west edge | signoff_all_5 (check-floorplan) |
@@ -106,7 +110,9 @@ The IR maps of that run are in `runs/img/*_ir_*_signoff_all_5.png`.
 Closed in release 1.2 (7398a14, signoff_all_5):
 
 - Both levels signed off by one `make signoff` from a clean clone, with both
-  sign-off runs recording their figures (SIGNOFF PASS, 28 and 29 checks).
+  sign-off runs recording their figures (SIGNOFF PASS, 28 and 29 checks),
+  and again as release runs from an empty build folder at 2c76496 (SIGNOFF
+  PASS, 29 and 30 checks; signoff_all_6).
 - The repairs in the table above, each with its test; the netlist shows
   rst_n's assertion reaching the AXI4-Lite slave only through
   u_reset.core_hold_n and u_csr_bridge.bridge_up (top_repairs_1).
@@ -125,13 +131,19 @@ Open items:
 
 - The top's views miss the 5 ps target on the scan group's setup arc (7.7 ps
   at SS, 6.1 ps at FF, on the safe side; views_5); it stands in
-  signoff/pending, and its cause has not been traced.
+  signoff/pending. The cause (views_6): four scan inputs have 26 to 36 um of
+  wire before their first cell, which a view lumps at the pin; at those
+  ports the views also read hold up to 11.2 ps above sign-off, and the
+  integration notes (section 9) say so. The mend is a buffer at those pins
+  in the route stage, which needs a new top layout and sign-off.
 - The hold ECO's target of 10 ps put buffers on two parser inputs whose hold
   was already +7.4 and +7.8 ps, and took top setup from +43.2 to +16.9 ps
   (top_slack_7). A round with a 5 ps target needs a new sign-off run of the
   top.
 - The top's worst clock-pin slew at TT rose to 56.2 ps (limit 60 ps) at
-  g_rx[0].u_rx_link.in_data[13]; the cause has not been traced.
+  g_rx[0].u_rx_link.in_data[13]. It is one BUFx2 delay buffer that the route
+  stage put ahead of 22 early port registers of one leaf net
+  (signoff_all_6); sizing that buffer to its load needs a new top layout.
 - Mutant survivors stay listed: slice 0, 4, 90 and 97 as in earlier runs
   (the slice run egress_slots, added after signoff_all_5, caught 14, 30 and
   91 in the mutant check of `make ci` at 14e2ee5); top 2, 6 and 26 (shown
