@@ -24,16 +24,17 @@ Release 1.2's design and layouts are those of commit 7398a14.
 signoff_all_5) gave SIGNOFF PASS on `pow_slice` and on `pow_top`, and wrote
 their figures to runs/signoff.csv. The project steps passed but one: the
 four-state check's failing case still held release 1.1's egress unit and
-failed for another reason; it was made again from the repaired unit
-(14e2ee5), and `make checks` then passed on the same build. The commits after
-7398a14 change no RTL, constraint or flow file: they add the slice bench run
-egress_slots, the top bench run core_recorded, that failing case, the crossing-skew script, a pending row,
-documents and records. Every figure below is from signoff_all_5 unless the
-source names another. `SIGNOFF_SLICE=release SIGNOFF_TOP=release make
-signoff` from a clean clone of 2c76496, in an empty build folder (run
-signoff_all_6), rebuilt both layouts from the committed files, gave SIGNOFF
-PASS on both levels under the release bars (records 16 of 16 and 19 of 19),
-passed every project step, and repeated every figure of signoff_all_5.
+failed for another reason; it was made again from the repaired unit (14e2ee5),
+and `make checks` then passed on the same build. The commits after 7398a14
+change no RTL, constraint or flow file: they add the slice bench run
+egress_slots, the top bench run core_recorded, that failing case, the
+crossing-skew script, a pending row, documents and records. Every figure below
+is from signoff_all_5 unless the source names another. `SIGNOFF_SLICE=release
+SIGNOFF_TOP=release make signoff` from a clean clone of 2c76496, in an empty
+build folder (run signoff_all_6), rebuilt both layouts from the committed
+files, gave SIGNOFF PASS on both levels under the release bars (records 16 of
+16 and 19 of 19), passed every project step, and repeated every figure of
+signoff_all_5.
 
 Release 1.1 is commit 0cbdf15 (signoff_all_4, release runs of both levels),
 and release 1.0 is commit dba0373. Each rebuilds from its commit with
