@@ -279,22 +279,21 @@ views_2). The router's extraction of its own database, which the views
 carried before, holds 9.0% more wire capacitance at the slice and 5.7% more
 at the top.
 
-The top's Liberty views were timed alone against sign-off's timing of the
-same layout at the worst arc of each port group, setup and hold, at SS and FF
-(run views_5, on the layout of release 1.2). Thirteen of the 14 group arcs
-agree within 0.3 ps at each corner. The scan group's setup arc reads 7.7 ps
-(SS) and 6.1 ps (FF) below sign-off at scan_in[9], with over 200 ps of slack,
-which misses the 5 ps that these notes aim at. The cause lies at four inputs,
+The top's Liberty views were timed alone against sign-off's timing of the same
+layout at the worst arc of each port group, setup and hold, at SS and FF (run
+views_5, on the layout of release 1.2). Thirteen of the 14 group arcs agree
+within 0.3 ps at each corner. The scan group's setup arc reads 7.7 ps (SS) and
+6.1 ps (FF) below sign-off at scan_in[9], with over 200 ps of slack, which
+misses the 5 ps that these notes aim at. The cause lies at four inputs,
 scan_in[0], [8], [9] and [14], whose pins have 26 to 36 um of wire before
-their first cell (views_6): a view gives each pin its wire as one
-capacitance, so the driving cell of section 3 is slower into it than into
-the wire itself. At those four inputs the views read setup up to 12.7 ps
-below sign-off and hold up to 11.2 ps above it (SS; 7.9 and 7.0 ps at FF).
-Their hold slack in sign-off is 26.6 ps or more; a chip that drives them
-from a nearer register should keep 12 ps more hold at them than the views
-show. No port of the views has negative slack with the budgets of section 3. Input hold at
-FF is the thinnest figure, with +10.6 ps at axi_awaddr[5] in sign-off and
-+10.7 ps in the view.
+their first cell (views_6): a view gives each pin its wire as one capacitance,
+so the driving cell of section 3 is slower into it than into the wire itself.
+At those four inputs the views read setup up to 12.7 ps below sign-off and
+hold up to 11.2 ps above it (SS; 7.9 and 7.0 ps at FF). Their hold slack in
+sign-off is 26.6 ps or more; a chip should keep 12 ps more hold at them than
+the views show. No port of the views has negative slack with the budgets of
+section 3. Input hold at FF is the thinnest figure, with +10.6 ps at
+axi_awaddr[5] in sign-off and +10.7 ps in the view.
 
 The SRAMs have no layout in the kit, so both GDS files hold them as empty
 cells named fakeram_256x128 and fakeram_256x64, which must be merged with the
