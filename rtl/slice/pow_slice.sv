@@ -143,6 +143,11 @@ module pow_slice
   logic               completion_error;
   logic               rob_write;
 
+  logic               sent_valid;
+  logic               sent_ordered;
+  logic [ENTRY_W-1:0] sent_entry;
+  logic [SLOT_W-1:0]  sent_slot;
+
   logic               ready_go;
   logic               queue_read;
   logic [WQ_W-1:0]    queue_read_tag;
@@ -237,6 +242,9 @@ module pow_slice
     .cpl_release       (cpl_head_release),
     .cpl_entry         (cpl_head_entry),
     .slot_outstanding  (slot_outstanding),
+    .sent_valid        (sent_valid),
+    .sent_ordered      (sent_ordered),
+    .sent_entry        (sent_entry),
     .wait_head         (wait_head),
     .wait_head_next    (wait_head_next),
     .wake_direct       (wake_direct),
@@ -298,6 +306,9 @@ module pow_slice
     .completion_accept       (completion_accept),
     .slot_outstanding        (slot_outstanding),
     .rob_write               (rob_write),
+    .sent_valid              (sent_valid),
+    .sent_ordered            (sent_ordered),
+    .sent_slot               (sent_slot),
     .credit_available        (credit_available),
     .ready_empty             (ready_empty),
     .ready_go                (ready_go),
@@ -346,7 +357,11 @@ module pow_slice
     .dsp_desc         (dsp_desc),
     .dsp_entry        (dsp_entry),
     .dsp_seq          (dsp_seq),
-    .dsp_slot         (dsp_slot)
+    .dsp_slot         (dsp_slot),
+    .sent_valid       (sent_valid),
+    .sent_ordered     (sent_ordered),
+    .sent_entry       (sent_entry),
+    .sent_slot        (sent_slot)
   );
 
   pow_slice_egress u_egress (

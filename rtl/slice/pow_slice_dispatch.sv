@@ -46,10 +46,16 @@ module pow_slice_dispatch
   output logic [DESC_W-1:0]  dsp_desc,
   output logic [ENTRY_W-1:0] dsp_entry,
   output logic [SEQ_W-1:0]   dsp_seq,
-  output logic [SLOT_W-1:0]  dsp_slot
+  output logic [SLOT_W-1:0]  dsp_slot,
+
+  // Transfer that dsp_ carries in the next cycle
+  output logic               sent_valid,
+  output logic               sent_ordered,
+  output logic [ENTRY_W-1:0] sent_entry,
+  output logic [SLOT_W-1:0]  sent_slot
 );
 
-  localparam int META_W = ENTRY_W + SEQ_W + SLOT_W;
+  localparam int META_W = 1 + ENTRY_W + SEQ_W + SLOT_W;
 
   // ==========================================================================
   // Descriptor held through lookup and decide
@@ -105,7 +111,7 @@ module pow_slice_dispatch
 
   always_ff @(posedge grant_clk) begin
     grant_desc <= held_desc;
-    grant_meta <= {decide_entry, decide_seq, decide_kind ? lookup_tag : SLOT_W'(0)};
+    grant_meta <= {decide_kind, decide_entry, decide_seq, decide_kind ? lookup_tag : SLOT_W'(0)};
   end
 
   // ==========================================================================
@@ -124,7 +130,7 @@ module pow_slice_dispatch
   );
 
   always_ff @(posedge wake_meta_clk) begin
-    wake_meta <= {wake_entry, wake_seq, SLOT_W'(0)};
+    wake_meta <= {1'b0, wake_entry, wake_seq, SLOT_W'(0)};
   end
 
   always_ff @(posedge clk) begin
@@ -151,7 +157,7 @@ module pow_slice_dispatch
 
   // Ready-list entries take their sequence number as they leave the queue
   assign queue_meta     = queue_data_ready
-                        ? {ready_entry, ready_seq, ready_kind ? ready_tag : SLOT_W'(0)}
+                        ? {ready_kind, ready_entry, ready_seq, ready_kind ? ready_tag : SLOT_W'(0)}
                         : wake_meta;
   assign transport_load = even_cycle ? grant_valid : queue_data_valid;
 
@@ -194,10 +200,15 @@ module pow_slice_dispatch
       transport_valid <= transport_load;
       dsp_valid       <= transport_valid;
       if (transport_valid) begin
-        {dsp_entry, dsp_seq, dsp_slot} <= transport_meta;
+        {dsp_entry, dsp_seq, dsp_slot} <= transport_meta[META_W-2:0];
       end
     end
   end
+
+  // The lists mark a slot or holder as sent at the edge that raises dsp_valid
+  assign sent_valid = transport_valid;
+  assign {sent_ordered, sent_entry} = transport_meta[META_W-1:SEQ_W+SLOT_W];
+  assign sent_slot  = transport_meta[SLOT_W-1:0];
 
   // ==========================================================================
   // Dispatch credits

@@ -43,6 +43,11 @@ module pow_slice_lists
   output logic               slot_outstanding,
   input  logic               rob_write,
 
+  // Dispatch port transfer
+  input  logic               sent_valid,
+  input  logic               sent_ordered,
+  input  logic [SLOT_W-1:0]  sent_slot,
+
   // Work-queue reads for dispatch
   input  logic               credit_available,
   output logic               ready_empty,
@@ -67,7 +72,7 @@ module pow_slice_lists
   // Per-tag state
   // ==========================================================================
   logic [TAGS-1:0]    tag_free;
-  logic [TAGS-1:0]    rob_busy;
+  logic [TAGS-1:0]    slot_sent;
   logic [TAGS-1:0]    done;
   logic [TAGS-1:0]    is_head;
   logic [ENTRY_W-1:0] entry_of   [TAGS];
@@ -279,7 +284,9 @@ module pow_slice_lists
   // ==========================================================================
   // Completion check
   // ==========================================================================
-  assign slot_outstanding = rob_busy[cpl_slot] && !done[cpl_slot] && (entry_read == cpl_entry);
+  // A slot counts as outstanding only from its dsp_ transfer, since a decided
+  // descriptor can wait in the ready list for a credit.
+  assign slot_outstanding = slot_sent[cpl_slot] && !done[cpl_slot] && (entry_read == cpl_entry);
 
   // ==========================================================================
   // Egress: round robin over reorder-list heads whose descriptor is done
@@ -380,10 +387,10 @@ module pow_slice_lists
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_free <= '1;
-      rob_busy <= '0;
-      done     <= '0;
-      is_head  <= '0;
+      tag_free  <= '1;
+      slot_sent <= '0;
+      done      <= '0;
+      is_head   <= '0;
     end else begin
       for (int i = 0; i < TAGS; i++) begin
         if (issue && (tag_pick == WQ_W'(i))) begin
@@ -396,10 +403,10 @@ module pow_slice_lists
           tag_free[i] <= 1'b1;
         end
 
-        if (decide_valid && decide_kind && (lookup_tag == WQ_W'(i))) begin
-          rob_busy[i] <= 1'b1;
+        if (sent_valid && sent_ordered && (sent_slot == SLOT_W'(i))) begin
+          slot_sent[i] <= 1'b1;
         end else if (egress_pop && (egress_slot_q == WQ_W'(i))) begin
-          rob_busy[i] <= 1'b0;
+          slot_sent[i] <= 1'b0;
         end
 
         if (completion_accept && (cpl_slot == SLOT_W'(i))) begin

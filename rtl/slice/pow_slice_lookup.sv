@@ -45,6 +45,9 @@ module pow_slice_lookup
   input  logic                 cpl_release,
   input  logic [ENTRY_W-1:0]   cpl_entry,
   input  logic                 slot_outstanding,
+  input  logic                 sent_valid,
+  input  logic                 sent_ordered,
+  input  logic [ENTRY_W-1:0]   sent_entry,
   output logic [WQ_W-1:0]      wait_head,
   input  logic [WQ_W-1:0]      wait_head_next,
   output logic                 wake_direct,
@@ -90,6 +93,7 @@ module pow_slice_lookup
   // ==========================================================================
   logic [IN_FLIGHT-1:0] valid;
   logic [IN_FLIGHT-1:0] holder;
+  logic [IN_FLIGHT-1:0] holder_sent;
   logic [IN_FLIGHT-1:0] list_empty;
   logic [KEY_W-1:0]     key        [IN_FLIGHT];
   logic [SEQ_W-1:0]     next_seq   [IN_FLIGHT];
@@ -179,6 +183,7 @@ module pow_slice_lookup
   logic [SEQ_W-1:0]     select_seq;
   logic                 select_valid;
   logic                 select_holder;
+  logic                 select_sent;
   logic                 select_empty;
   logic                 select_kind;
   logic [WQ_W-1:0]      select_head;
@@ -192,6 +197,7 @@ module pow_slice_lookup
   end
 
   assign main_select = hit_vector | cpl_select;
+  assign select_sent = |(holder_sent & cpl_select);
 
   always_comb begin
     select_seq     = '0;
@@ -356,8 +362,10 @@ module pow_slice_lookup
   logic [PENDING_W-1:0] release_pending;
   logic [IN_FLIGHT-1:0] release_write;
 
-  assign release_accept    = cpl_go && cpl_release && select_valid && !select_kind && select_holder;
-  assign release_error     = cpl_go && cpl_release && !(select_valid && !select_kind && select_holder);
+  // A granted holder can still wait in the ready list, so a release counts
+  // only once the holder has left on dsp_.
+  assign release_accept    = cpl_go && cpl_release && select_valid && !select_kind && select_holder && select_sent;
+  assign release_error     = cpl_go && cpl_release && !(select_valid && !select_kind && select_holder && select_sent);
   assign completion_accept = cpl_go && !cpl_release && select_valid && select_kind && slot_outstanding;
   assign completion_error  = cpl_go && !cpl_release && !(select_valid && select_kind && slot_outstanding);
 
@@ -488,9 +496,10 @@ module pow_slice_lookup
     // Flow state
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid[e]      <= 1'b0;
-        holder[e]     <= 1'b0;
-        list_empty[e] <= 1'b1;
+        valid[e]       <= 1'b0;
+        holder[e]      <= 1'b0;
+        holder_sent[e] <= 1'b0;
+        list_empty[e]  <= 1'b1;
       end else begin
         if (arrival_write[e]) begin
           valid[e] <= 1'b1;
@@ -502,6 +511,12 @@ module pow_slice_lookup
           holder[e] <= !kind;
         end else if (release_write[e]) begin
           holder[e] <= wake;
+        end
+
+        if (sent_valid && !sent_ordered && (sent_entry == ENTRY_W'(e))) begin
+          holder_sent[e] <= 1'b1;
+        end else if (release_write[e]) begin
+          holder_sent[e] <= 1'b0;
         end
 
         if (arrival_write[e]) begin
@@ -619,7 +634,7 @@ module pow_slice_lookup
     logic              core_clk;
     logic [CORE_W-1:0] core_q;
 
-    assign asg_here = asg_valid && (asg_entry == ENTRY_W'(e)) && valid[e] && !key[e][KEY_W-1] && holder[e];
+    assign asg_here = asg_valid && (asg_entry == ENTRY_W'(e)) && valid[e] && !key[e][KEY_W-1] && holder[e] && holder_sent[e];
 
     pow_clock_gate u_core_gate (
       .clk         (clk),
@@ -653,7 +668,7 @@ module pow_slice_lookup
     holder_core_read = '0;
     for (int e = 0; e < IN_FLIGHT; e++) begin
       if (holder_entry == ENTRY_W'(e)) begin
-        holder_held      = valid[e] && !key[e][KEY_W-1] && holder[e];
+        holder_held      = valid[e] && !key[e][KEY_W-1] && holder[e] && holder_sent[e];
         holder_recorded  = core_recorded[e];
         holder_core_read = holder_core[e] & {CORE_W{core_recorded[e]}};
       end
