@@ -384,8 +384,8 @@ ordered flow in cpl_entry, and cpl_desc is the completed descriptor that will
 leave on egr\_.
 
 An asg\_ transfer records asg_core as the holder core of an atomic entry. It is
-ignored for an ordered entry. An asg\_ to a free entry sets ERROR[2] of the
-slice.
+ignored for an ordered entry and for an atomic entry with no holder (section
+6.5). An asg\_ to a free entry sets ERROR[2] of the slice.
 
 A dsp\_ transfer carries the descriptor as it arrived, its entry, its sequence
 number and its reorder slot. The top does not forward dsp_seq, which no field
@@ -472,10 +472,12 @@ order in which its descriptors became ready.
 ----------
 
 A release addressed to an entry with no holder, to an ordered entry or to a
-free entry is dropped and sets ERROR[0] of the slice. An ordered completion to
-a slot that is not outstanding for its entry, or to an atomic entry, is dropped
-and sets ERROR[1]. A slot is outstanding from the dispatch of its descriptor
-until its completion is accepted. An entry of IN_FLIGHT or above on cpl\_ or
+free entry is dropped and sets ERROR[0] of the slice. An atomic entry has a
+holder from the dispatch of its granted descriptor until a release to it is
+accepted, so a granted descriptor that waits in the ready list is not yet a
+holder. An ordered completion to a slot that is not outstanding for its entry,
+or to an atomic entry, is dropped and sets ERROR[1]. A slot is outstanding
+from the dispatch of its descriptor until its completion is accepted. An entry of IN_FLIGHT or above on cpl\_ or
 on asg\_ counts as a free entry.
 
 7 Registers

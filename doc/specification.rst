@@ -142,7 +142,7 @@ Field                             Bits
 ================================  =====
 valid and kind                    2
 key                               24
-holder valid                      1
+lock granted and holder sent      2
 holder core and core recorded     7
 descriptors not yet dispatched    9
 next sequence number              16
@@ -160,10 +160,10 @@ writes it at random.
 1.5 Flow lifetime
 -----------------
 
-A flow is in flight from its first arrival until it has no holder, no waiter
-and an empty reorder list. While it is in flight its CAM entry is its only live
-copy, so releases and completions update the CAM without an SRAM access. The
-flow then retires. Its CAM entry is freed and its tag and next sequence number
+A flow is in flight from its first arrival until its lock is free, it has no
+waiter and its reorder list is empty. While it is in flight its CAM entry is
+its only live copy, so releases and completions update the CAM without an SRAM
+access. The flow then retires. Its CAM entry is freed and its tag and next sequence number
 are written to its lock-table row, whose valid bit is set.
 
 A retire is decided in a completion slot and written back in the next cycle.
@@ -191,7 +191,7 @@ descriptor that dispatches at once. An arrival that cannot be admitted stalls
 in the input buffer, and the arrivals behind it wait. The decide stage never
 stalls.
 
-In the lookup an atomic arrival is granted when its flow has no holder.
+In the lookup an atomic arrival is granted when its flow's lock is free.
 Otherwise it is linked into the flow's wait list in the same cycle. An ordered
 arrival is always ready, and its tag is linked into the flow's reorder list in
 the lookup, so that a release or a pop in the next slot sees the list as it
@@ -208,9 +208,13 @@ credit free, an empty ready list and an empty input buffer, and presented in an
 even cycle, leaves the east edge 6 cycles after it is presented (section 1.3).
 This is the free-lock latency that the slice testbench measures.
 
-A release for an atomic flow with waiters makes the head waiter the holder. The
-new holder dispatches in an odd cycle when a credit is free and the ready list
-is empty, and otherwise joins the ready list. An ordered completion writes
+A release for an atomic flow with waiters grants the lock to the head waiter,
+which dispatches in an odd cycle when a credit is free and the ready list is
+empty, and otherwise joins the ready list. A granted descriptor becomes the
+holder when it leaves on dsp\_, and only a holder's release, asg\_ and HOLDER
+fields count (Wainfleet-POW Interface, section 6.5). A reorder slot likewise
+counts as outstanding from its dsp\_ transfer, so a completion cannot reach a
+descriptor that still waits in the ready list. An ordered completion writes
 its descriptor to its reorder slot and sets the slot's done bit. The slice
 sends the head of each flow's reorder list on egr\_ when its done bit is set and
 an egress credit is free, then frees the slot and advances the head.
