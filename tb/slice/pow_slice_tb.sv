@@ -2458,6 +2458,329 @@ module pow_slice_tb;
     check_counters("egress slots");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Runs timed from reset
+  // --------------------------------------------------------------------------
+  // Slice cycle 0 is the first cycle after the run's reset, read once cycle 1
+  // has begun, as reset_end_tcyc is set at the falling edge of cycle 0
+  task automatic run_start(output longint t0);
+    wait (cyc >= 1);
+    t0      = reset_end_tcyc;
+    case_t0 = t0;
+    dsp_events.delete();
+    egr_events.delete();
+    dispatch_log.delete();
+    egress_log.delete();
+    log_dispatch  = 1;
+    dsp_delay_min = 1;
+    dsp_delay_max = 1;
+    egr_delay_min = 1;
+    egr_delay_max = 1;
+  endtask
+
+  task automatic bad_completion_job(int entry, int slot, logic [DESC_W-1:0] content, longint due);
+    job_t job;
+    job.is_release = 0;
+    job.entry      = entry;
+    job.slot       = slot;
+    job.desc       = content;
+    job.due        = due;
+    job.hold       = 0;
+    job.bad        = 1;
+    job.key        = '0;
+    jobs.push_back(job);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Undispatched slot: completions to reorder slots not yet outstanding
+  // --------------------------------------------------------------------------
+  // Five descriptors of one ordered flow arrive in cycles 10 to 18 and no
+  // dispatch credit comes back, so the fifth takes its reorder slot at decide
+  // and waits in the ready list. From cycle 39 a completion goes to each of
+  // the 252 slots that no dispatch carried. The fifth's slot is among them and
+  // is not outstanding before its dsp_ transfer, so all 252 are dropped.
+  localparam logic [KEY_W-1:0] UNDISPATCHED_KEY     = 24'h802233;
+  localparam int               FIRST_BAD_COMPLETION = 39;
+
+  task automatic test_undispatched_slot();
+    logic [DESC_W-1:0] descs[5];
+    logic [DESC_W-1:0] contents[5];
+    int                slots[5];
+    bit                carried[ROB_DEPTH];
+    int                entry;
+    int                sent_count;
+    int                job_count;
+    longint            t0;
+    longint            limit;
+
+    run_start(t0);
+    dsp_hold = 1;
+
+    // Cycles 10 to 18: five arrivals of the flow
+    foreach (descs[i]) begin
+      descs[i] = new_desc(UNDISPATCHED_KEY);
+      descs[i][DESC_W-1 -: 8] = 8'(i);
+      send_desc(UNDISPATCHED_KEY, descs[i], t0 + 10 + 2 * i);
+    end
+
+    // Four dispatches in cycles 16 to 22, then no credit for the fifth
+    wait (now >= t0 + 32);
+    check(dsp_count == 4, $sformatf("undispatched slot: %0d dispatches by cycle 32, expected 4", dsp_count));
+    for (int i = 0; i < 4; i++) begin
+      expect_dispatch(descs[i], 16 + 2 * i, i, $sformatf("undispatched slot: descriptor %0d", i));
+    end
+    check(find_dispatch(descs[4]) < 0, "undispatched slot: the fifth descriptor was dispatched without a credit");
+    entry = dispatch_entry(descs[0]);
+    foreach (carried[s]) carried[s] = 0;
+    for (int i = 0; i < 4; i++) begin
+      slots[i] = slot_of(descs[i]);
+      check(dispatch_entry(descs[i]) == entry,
+            $sformatf("undispatched slot: descriptor %0d on entry %0d, the first on %0d", i, dispatch_entry(descs[i]), entry));
+      check(slots[i] >= 0 && !carried[slots[i]],
+            $sformatf("undispatched slot: descriptor %0d carries slot %0d, missing or taken", i, slots[i]));
+      if (slots[i] >= 0) carried[slots[i]] = 1;
+    end
+    $display("undispatched slot: entry %0d, slots %0d %0d %0d %0d", entry, slots[0], slots[1], slots[2], slots[3]);
+
+    // From cycle 39, one completion every second cycle to each slot no
+    // dispatch carried, each with its own content
+    job_count = 0;
+    for (int slot = 0; slot < ROB_DEPTH; slot++) begin
+      if (!carried[slot]) begin
+        bad_completion_job(entry, slot, {$urandom, $urandom, $urandom, 24'hBAD0C0, 8'(slot)},
+                           t0 + FIRST_BAD_COMPLETION + 2 * job_count);
+        job_count++;
+      end
+    end
+    check(job_count == ROB_DEPTH - 4, $sformatf("undispatched slot: %0d completions queued, expected %0d",
+                                                job_count, ROB_DEPTH - 4));
+    limit = t0 + FIRST_BAD_COMPLETION + 4 * job_count;
+    while ((jobs.size() != 0 || cpl_q.size() != 0) && now < limit) begin
+      cycles(1);
+    end
+    sent_count = job_count - jobs.size() - cpl_q.size();
+    check(sent_count == job_count, $sformatf("undispatched slot: %0d of %0d completions presented by cycle %0d",
+                                             sent_count, job_count, limit - t0));
+    $display("undispatched slot: last completion presented in cycle %0d", now - t0);
+    wait_completions(200);
+
+    // Every one dropped
+    check(egr_count == 0, $sformatf("undispatched slot: %0d descriptors left on egress after the dropped completions",
+                                    egr_count));
+    check(dsp_count == 4, $sformatf("undispatched slot: %0d dispatches with the credits withheld", dsp_count));
+    csr_expect(REG_ERROR, '1, 32'h2, "undispatched slot: ERROR after 252 completions to slots not outstanding");
+    csr_expect(REG_COMPLETIONS, '1, 0, "undispatched slot: COMPLETIONS after 252 completions to slots not outstanding");
+
+    // ERROR cleared, then one credit, which the fifth takes
+    csr_write_word(REG_ERROR, 32'h2);
+    error_expect[1] = 0;
+    csr_expect(REG_ERROR, '1, 0, "undispatched slot: ERROR after W1C");
+    cluster_hold = 1;
+    dsp_grant    = 1;
+    wait_dispatches(5, 40);
+    expect_dispatch(descs[4], -1, 4, "undispatched slot: the fifth descriptor after a credit returned");
+    slots[4] = slot_of(descs[4]);
+    if (find_dispatch(descs[4]) >= 0) begin
+      check(dispatch_entry(descs[4]) == entry,
+            $sformatf("undispatched slot: the fifth descriptor on entry %0d, the flow on %0d", dispatch_entry(descs[4]), entry));
+      check(!carried[slots[4]],
+            $sformatf("undispatched slot: the fifth descriptor carries slot %0d, already outstanding", slots[4]));
+      $display("undispatched slot: fifth descriptor dispatched in cycle %0d with slot %0d",
+               dsp_events[find_dispatch(descs[4])].t - t0, slots[4]);
+    end
+
+    // All five complete, the fifth first, and leave in flow order
+    dsp_hold = 0;
+    limit = now + 40;
+    while (jobs.size() < 5 && now < limit) begin
+      cycles(1);
+    end
+    check(jobs.size() == 5, $sformatf("undispatched slot: %0d descriptors at cores, expected 5", jobs.size()));
+    if (jobs.size() == 5 && find_dispatch(descs[4]) >= 0) begin
+      foreach (contents[i]) begin
+        contents[i] = held_content(slots[i]);
+      end
+      for (int i = 4; i >= 0; i--) begin
+        release_slot(slots[i], 2 * (5 - i));
+      end
+      cluster_hold = 0;
+      wait_egress(5, 200);
+      check(egress_log.size() == 5, $sformatf("undispatched slot: %0d of 5 completed descriptors left on egress",
+                                              egress_log.size()));
+      foreach (contents[i]) begin
+        if (i < egress_log.size()) begin
+          check(egress_log[i] == contents[i],
+                $sformatf("undispatched slot: egress %0d is %h, expected descriptor %0d's completion %h",
+                          i, egress_log[i], i, contents[i]));
+        end
+      end
+    end
+    cluster_hold = 0;
+    release_holds(1, 4);
+    drain();
+    csr_expect(REG_COMPLETIONS, '1, 5, "undispatched slot: COMPLETIONS after the five proper completions");
+    csr_expect(REG_ERROR, '1, 0, "undispatched slot: ERROR after the five proper completions");
+    log_dispatch = 0;
+    check_counters("undispatched slot");
+    check_quiet_state("undispatched slot");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Undispatched holder: a release before the granted descriptor leaves
+  // --------------------------------------------------------------------------
+  // Four atomic flows arrive in cycles 10 to 16 and take the four dispatch
+  // credits, which are withheld. F's first descriptor arrives in cycle 18, is
+  // granted at its lookup and waits in the ready list; its second arrives in
+  // cycle 20 and waits on the lock. F has no holder until the first leaves on
+  // dsp_, so a release to F's entry is dropped and an asg_ records nothing.
+  //
+  // Entry allocation is not specified, so F's entry is found at the ports: an
+  // asg_ to a free entry sets ERROR[2], and F's entry is taken from its first
+  // lookup, so it is the one entry outside the four dispatched flows whose
+  // asg_ leaves ERROR[2] clear. The release goes to each entry so found.
+  localparam logic [KEY_W-1:0] UNDISPATCHED_HOLDER_KEY = 24'h3C5A17;
+
+  // A negative held leaves bit 16 unchecked. Before the dispatch the lookup
+  // has granted the lock but no descriptor holds it at a core, and bit 16 may
+  // show either.
+  task automatic check_holder_fields(int entry, int held, bit recorded, logic [CORE_W-1:0] core, string what);
+    logic [31:0] value;
+    csr_write_word(REG_HOLDER, 32'(entry));
+    csr_read(REG_HOLDER, value);
+    $display("%s: HOLDER reads %h", what, value);
+    check(value[6:0] == 7'(entry), $sformatf("%s: HOLDER selector reads %0d, written %0d", what, value[6:0], entry));
+    if (held >= 0) begin
+      check(value[16] == 1'(held), $sformatf("%s: HOLDER[16] reads %0d, expected %0d", what, value[16], held));
+    end
+    check(value[17] == recorded && value[13:8] == core,
+          $sformatf("%s: HOLDER[17] reads %0d with core %0d, expected %0d with core %0d",
+                    what, value[17], value[13:8], recorded, core));
+  endtask
+
+  task automatic test_undispatched_holder();
+    logic [KEY_W-1:0]  others[4];
+    logic [DESC_W-1:0] other_descs[4];
+    logic [DESC_W-1:0] first;
+    logic [DESC_W-1:0] second;
+    bit                dispatched_entry[IN_FLIGHT];
+    int                found[$];
+    int                entry;
+    int                release_job;
+    logic [31:0]       value;
+    longint            t0;
+
+    free_rows();
+    row_taken[UNDISPATCHED_HOLDER_KEY[ROW_W-1:0]] = 1;
+    foreach (others[i]) others[i] = fresh_key(0);
+    run_start(t0);
+    dsp_hold     = 1;
+    cluster_hold = 1;
+
+    // Cycles 10 to 16: four atomic flows; cycles 18 and 20: F
+    foreach (others[i]) begin
+      other_descs[i] = new_desc(others[i]);
+      send_desc(others[i], other_descs[i], t0 + 10 + 2 * i);
+    end
+    first  = new_desc(UNDISPATCHED_HOLDER_KEY);
+    second = new_desc(UNDISPATCHED_HOLDER_KEY);
+    first[DESC_W-1 -: 8]  = 8'h01;
+    second[DESC_W-1 -: 8] = 8'h02;
+    send_desc(UNDISPATCHED_HOLDER_KEY, first, t0 + 18);
+    send_desc(UNDISPATCHED_HOLDER_KEY, second, t0 + 20);
+
+    wait (now >= t0 + 40);
+    check(dsp_count == 4, $sformatf("undispatched holder: %0d dispatches by cycle 40, expected 4", dsp_count));
+    foreach (others[i]) begin
+      expect_dispatch(other_descs[i], 16 + 2 * i, 0, $sformatf("undispatched holder: flow %0d", i));
+    end
+    check(find_dispatch(first) < 0, "undispatched holder: F's first descriptor was dispatched without a credit");
+    check(find_dispatch(second) < 0, "undispatched holder: F's second descriptor was dispatched without a credit");
+    csr_expect(REG_CAM, 32'h7F, 5, "undispatched holder: CAM entries with F in flight");
+    csr_expect(REG_WQ, 32'h1FF, 2, "undispatched holder: F's two descriptors in the work queue");
+    csr_expect(REG_ERROR, '1, 0, "undispatched holder: ERROR before the assignments");
+
+    // An asg_ to each entry that no dispatched flow holds
+    foreach (dispatched_entry[e]) dispatched_entry[e] = 0;
+    foreach (others[i]) begin
+      if (entry_of(others[i]) >= 0) dispatched_entry[entry_of(others[i])] = 1;
+    end
+    for (int e = 0; e < IN_FLIGHT; e++) begin
+      if (!dispatched_entry[e]) begin
+        asg_q_entry.push_back(e);
+        cycles(8);
+        csr_read(REG_ERROR, value);
+        check(value[1:0] == 0, $sformatf("undispatched holder: ERROR reads %h after an asg_ to entry %0d", value, e));
+        if (value[2]) begin
+          csr_write_word(REG_ERROR, 32'h4);
+        end else begin
+          found.push_back(e);
+        end
+      end
+    end
+    check(found.size() == 1,
+          $sformatf("undispatched holder: %0d entries outside the dispatched flows took an asg_ without ERROR[2], expected 1 (F)",
+                    found.size()));
+    entry = (found.size() != 0) ? found[0] : 0;
+    $display("undispatched holder: F's entry %0d, found by assignment before its dispatch", entry);
+    check_holder_fields(entry, -1, 0, '0, "undispatched holder: F after an asg_ before its dispatch");
+
+    // Release to F's entry with the first descriptor still in the ready list
+    foreach (found[i]) push_bad(1, found[i], 0);
+    cycles(30);
+    check(dsp_count == 4, $sformatf("undispatched holder: %0d dispatches after the early release, expected 4", dsp_count));
+    csr_expect(REG_ERROR, '1, 32'h1, "undispatched holder: ERROR after a release to F before its dispatch");
+    csr_expect(REG_RELEASES, '1, 0, "undispatched holder: RELEASES after a release to F before its dispatch");
+    check_holder_fields(entry, -1, 0, '0, "undispatched holder: F after the early release");
+
+    // One credit: F's first leaves and holds the lock, with no core recorded
+    dsp_grant = 1;
+    wait_dispatches(5, 40);
+    cycles(4);
+    expect_dispatch(first, -1, 0, "undispatched holder: F's first descriptor after a credit returned");
+    check(dispatch_entry(first) == entry,
+          $sformatf("undispatched holder: F's first descriptor on entry %0d, the assignments found %0d",
+                    dispatch_entry(first), entry));
+    check(find_dispatch(second) < 0, "undispatched holder: F's second descriptor dispatched with the first");
+    check_holder_fields(entry, 1, 0, '0, "undispatched holder: F dispatched, its asg_ not yet sent");
+
+    // Every credit back: the second still waits on the lock
+    dsp_hold = 0;
+    cycles(40);
+    check(find_dispatch(second) < 0,
+          "undispatched holder: F's second descriptor dispatched while the first is dispatched and not released");
+    check(dsp_count == 5, $sformatf("undispatched holder: %0d dispatches before F's release, expected 5", dsp_count));
+    csr_expect(REG_WQ, 32'h1FF, 1, "undispatched holder: F's second descriptor waiting on the lock");
+    csr_expect(REG_RELEASES, '1, 0, "undispatched holder: RELEASES before F's release");
+    check(asg_core_of.exists(entry), "undispatched holder: no asg_ sent for F's first descriptor");
+    if (asg_core_of.exists(entry)) begin
+      check_holder_fields(entry, 1, 1, asg_core_of[entry], "undispatched holder: F after its asg_");
+    end
+
+    // F's release: applied, and the second is dispatched
+    release_job = -1;
+    foreach (jobs[i]) begin
+      if (release_job < 0 && jobs[i].hold && jobs[i].is_release && jobs[i].entry == entry) release_job = i;
+    end
+    check(release_job >= 0, "undispatched holder: F's first descriptor not held at a core");
+    if (release_job >= 0) begin
+      jobs[release_job].hold = 0;
+      jobs[release_job].due  = now + 1;
+    end
+    wait_dispatches(6, 100);
+    expect_dispatch(second, -1, 1, "undispatched holder: F's second descriptor after F's release");
+    csr_expect(REG_RELEASES, '1, 1, "undispatched holder: RELEASES after F's release");
+
+    release_holds(1, 10);
+    drain();
+    csr_expect(REG_RELEASES, '1, 6, "undispatched holder: RELEASES after every holder released");
+    log_dispatch = 0;
+    check_counters("undispatched holder");
+    csr_write_word(REG_ERROR, 32'h1);
+    error_expect = '0;
+    csr_expect(REG_ERROR, '1, 0, "undispatched holder: ERROR after W1C");
+    check_quiet_state("undispatched holder");
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -2487,18 +2810,20 @@ module pow_slice_tb;
     last_progress = now;
 
     case (test_name)
-      "workload":        test_workload();
-      "saturation":      test_saturation();
-      "collisions":      test_collisions();
-      "credits_starved": test_credits_starved();
-      "reset":           test_reset();
-      "csr":             test_csr();
-      "model_cases":     test_model_cases();
-      "every_entry":     test_every_entry();
-      "ordered_retire":  test_ordered_retire();
-      "retire_order":    test_retire_order();
-      "egress_slots":    test_egress_slots();
-      default:           fail($sformatf("unknown test %s", test_name));
+      "workload":            test_workload();
+      "saturation":          test_saturation();
+      "collisions":          test_collisions();
+      "credits_starved":     test_credits_starved();
+      "reset":               test_reset();
+      "csr":                 test_csr();
+      "model_cases":         test_model_cases();
+      "every_entry":         test_every_entry();
+      "ordered_retire":      test_ordered_retire();
+      "retire_order":        test_retire_order();
+      "egress_slots":        test_egress_slots();
+      "undispatched_slot":   test_undispatched_slot();
+      "undispatched_holder": test_undispatched_holder();
+      default:               fail($sformatf("unknown test %s", test_name));
     endcase
 
     model.final_check();
