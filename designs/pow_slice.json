@@ -50,7 +50,9 @@
       "+test=every_entry",
       "+test=ordered_retire",
       "+test=retire_order",
-      "+test=egress_slots"
+      "+test=egress_slots",
+      "+test=undispatched_slot",
+      "+test=undispatched_holder"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2640,18 +2640,14 @@ module pow_slice_tb;
   // asg_ leaves ERROR[2] clear. The release goes to each entry so found.
   localparam logic [KEY_W-1:0] UNDISPATCHED_HOLDER_KEY = 24'h3C5A17;
 
-  // A negative held leaves bit 16 unchecked. Before the dispatch the lookup
-  // has granted the lock but no descriptor holds it at a core, and bit 16 may
-  // show either.
-  task automatic check_holder_fields(int entry, int held, bit recorded, logic [CORE_W-1:0] core, string what);
+  // HOLDER fields of one entry
+  task automatic check_holder_fields(int entry, bit held, bit recorded, logic [CORE_W-1:0] core, string what);
     logic [31:0] value;
     csr_write_word(REG_HOLDER, 32'(entry));
     csr_read(REG_HOLDER, value);
     $display("%s: HOLDER reads %h", what, value);
     check(value[6:0] == 7'(entry), $sformatf("%s: HOLDER selector reads %0d, written %0d", what, value[6:0], entry));
-    if (held >= 0) begin
-      check(value[16] == 1'(held), $sformatf("%s: HOLDER[16] reads %0d, expected %0d", what, value[16], held));
-    end
+    check(value[16] == held, $sformatf("%s: HOLDER[16] reads %0d, expected %0d", what, value[16], held));
     check(value[17] == recorded && value[13:8] == core,
           $sformatf("%s: HOLDER[17] reads %0d with core %0d, expected %0d with core %0d",
                     what, value[17], value[13:8], recorded, core));
@@ -2722,7 +2718,7 @@ module pow_slice_tb;
                     found.size()));
     entry = (found.size() != 0) ? found[0] : 0;
     $display("undispatched holder: F's entry %0d, found by assignment before its dispatch", entry);
-    check_holder_fields(entry, -1, 0, '0, "undispatched holder: F after an asg_ before its dispatch");
+    check_holder_fields(entry, 0, 0, '0, "undispatched holder: F after an asg_ before its dispatch");
 
     // Release to F's entry with the first descriptor still in the ready list
     foreach (found[i]) push_bad(1, found[i], 0);
@@ -2730,7 +2726,7 @@ module pow_slice_tb;
     check(dsp_count == 4, $sformatf("undispatched holder: %0d dispatches after the early release, expected 4", dsp_count));
     csr_expect(REG_ERROR, '1, 32'h1, "undispatched holder: ERROR after a release to F before its dispatch");
     csr_expect(REG_RELEASES, '1, 0, "undispatched holder: RELEASES after a release to F before its dispatch");
-    check_holder_fields(entry, -1, 0, '0, "undispatched holder: F after the early release");
+    check_holder_fields(entry, 0, 0, '0, "undispatched holder: F after the early release");
 
     // One credit: F's first leaves and holds the lock, with no core recorded
     dsp_grant = 1;
