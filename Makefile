@@ -26,7 +26,7 @@ signoff:
 
 # Project simulations
 SLICE_RUNS := workload saturation collisions credits_starved reset csr model_cases every_entry \
-              ordered_retire retire_order egress_slots undispatched_slot undispatched_holder
+              ordered_retire retire_order egress_slots undispatched
 TOP_RUNS   := lock_storm hot_slice egress_backpressure csr full_tables resets random_start \
               link_order rx_credit_start rx_credit_traffic csr_reset_write core_recorded
 

@@ -51,8 +51,7 @@
       "+test=ordered_retire",
       "+test=retire_order",
       "+test=egress_slots",
-      "+test=undispatched_slot",
-      "+test=undispatched_holder"
+      "+test=undispatched"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2512,8 +2512,10 @@ module pow_slice_tb;
     int                job_count;
     longint            t0;
     longint            limit;
+    int                dsp_base;
 
     run_start(t0);
+    dsp_base = dsp_count;
     dsp_hold = 1;
 
     // Cycles 10 to 18: five arrivals of the flow
@@ -2525,7 +2527,7 @@ module pow_slice_tb;
 
     // Four dispatches in cycles 16 to 22, then no credit for the fifth
     wait (now >= t0 + 32);
-    check(dsp_count == 4, $sformatf("undispatched slot: %0d dispatches by cycle 32, expected 4", dsp_count));
+    check((dsp_count - dsp_base) == 4, $sformatf("undispatched slot: %0d dispatches by cycle 32, expected 4", (dsp_count - dsp_base)));
     for (int i = 0; i < 4; i++) begin
       expect_dispatch(descs[i], 16 + 2 * i, i, $sformatf("undispatched slot: descriptor %0d", i));
     end
@@ -2567,7 +2569,7 @@ module pow_slice_tb;
     // Every one dropped
     check(egr_count == 0, $sformatf("undispatched slot: %0d descriptors left on egress after the dropped completions",
                                     egr_count));
-    check(dsp_count == 4, $sformatf("undispatched slot: %0d dispatches with the credits withheld", dsp_count));
+    check((dsp_count - dsp_base) == 4, $sformatf("undispatched slot: %0d dispatches with the credits withheld", (dsp_count - dsp_base)));
     csr_expect(REG_ERROR, '1, 32'h2, "undispatched slot: ERROR after 252 completions to slots not outstanding");
     csr_expect(REG_COMPLETIONS, '1, 0, "undispatched slot: COMPLETIONS after 252 completions to slots not outstanding");
 
@@ -2577,7 +2579,7 @@ module pow_slice_tb;
     csr_expect(REG_ERROR, '1, 0, "undispatched slot: ERROR after W1C");
     cluster_hold = 1;
     dsp_grant    = 1;
-    wait_dispatches(5, 40);
+    wait_dispatches(dsp_base + 5, 40);
     expect_dispatch(descs[4], -1, 4, "undispatched slot: the fifth descriptor after a credit returned");
     slots[4] = slot_of(descs[4]);
     if (find_dispatch(descs[4]) >= 0) begin
@@ -2653,6 +2655,14 @@ module pow_slice_tb;
                     what, value[17], value[13:8], recorded, core));
   endtask
 
+  // Both cases in one run, each from its own reset, since sign-off takes at
+  // most 12 runs of a bench
+  task automatic test_undispatched();
+    test_undispatched_slot();
+    request_reset(RESET_MIN, now + 1);
+    test_undispatched_holder();
+  endtask
+
   task automatic test_undispatched_holder();
     logic [KEY_W-1:0]  others[4];
     logic [DESC_W-1:0] other_descs[4];
@@ -2664,11 +2674,13 @@ module pow_slice_tb;
     int                release_job;
     logic [31:0]       value;
     longint            t0;
+    int                dsp_base;
 
     free_rows();
     row_taken[UNDISPATCHED_HOLDER_KEY[ROW_W-1:0]] = 1;
     foreach (others[i]) others[i] = fresh_key(0);
     run_start(t0);
+    dsp_base     = dsp_count;
     dsp_hold     = 1;
     cluster_hold = 1;
 
@@ -2685,7 +2697,7 @@ module pow_slice_tb;
     send_desc(UNDISPATCHED_HOLDER_KEY, second, t0 + 20);
 
     wait (now >= t0 + 40);
-    check(dsp_count == 4, $sformatf("undispatched holder: %0d dispatches by cycle 40, expected 4", dsp_count));
+    check((dsp_count - dsp_base) == 4, $sformatf("undispatched holder: %0d dispatches by cycle 40, expected 4", (dsp_count - dsp_base)));
     foreach (others[i]) begin
       expect_dispatch(other_descs[i], 16 + 2 * i, 0, $sformatf("undispatched holder: flow %0d", i));
     end
@@ -2723,14 +2735,14 @@ module pow_slice_tb;
     // Release to F's entry with the first descriptor still in the ready list
     foreach (found[i]) push_bad(1, found[i], 0);
     cycles(30);
-    check(dsp_count == 4, $sformatf("undispatched holder: %0d dispatches after the early release, expected 4", dsp_count));
+    check((dsp_count - dsp_base) == 4, $sformatf("undispatched holder: %0d dispatches after the early release, expected 4", (dsp_count - dsp_base)));
     csr_expect(REG_ERROR, '1, 32'h1, "undispatched holder: ERROR after a release to F before its dispatch");
     csr_expect(REG_RELEASES, '1, 0, "undispatched holder: RELEASES after a release to F before its dispatch");
     check_holder_fields(entry, 0, 0, '0, "undispatched holder: F after the early release");
 
     // One credit: F's first leaves and holds the lock, with no core recorded
     dsp_grant = 1;
-    wait_dispatches(5, 40);
+    wait_dispatches(dsp_base + 5, 40);
     cycles(4);
     expect_dispatch(first, -1, 0, "undispatched holder: F's first descriptor after a credit returned");
     check(dispatch_entry(first) == entry,
@@ -2744,7 +2756,7 @@ module pow_slice_tb;
     cycles(40);
     check(find_dispatch(second) < 0,
           "undispatched holder: F's second descriptor dispatched while the first is dispatched and not released");
-    check(dsp_count == 5, $sformatf("undispatched holder: %0d dispatches before F's release, expected 5", dsp_count));
+    check((dsp_count - dsp_base) == 5, $sformatf("undispatched holder: %0d dispatches before F's release, expected 5", (dsp_count - dsp_base)));
     csr_expect(REG_WQ, 32'h1FF, 1, "undispatched holder: F's second descriptor waiting on the lock");
     csr_expect(REG_RELEASES, '1, 0, "undispatched holder: RELEASES before F's release");
     check(asg_core_of.exists(entry), "undispatched holder: no asg_ sent for F's first descriptor");
@@ -2762,7 +2774,7 @@ module pow_slice_tb;
       jobs[release_job].hold = 0;
       jobs[release_job].due  = now + 1;
     end
-    wait_dispatches(6, 100);
+    wait_dispatches(dsp_base + 6, 100);
     expect_dispatch(second, -1, 1, "undispatched holder: F's second descriptor after F's release");
     csr_expect(REG_RELEASES, '1, 1, "undispatched holder: RELEASES after F's release");
 
@@ -2819,6 +2831,7 @@ module pow_slice_tb;
       "egress_slots":        test_egress_slots();
       "undispatched_slot":   test_undispatched_slot();
       "undispatched_holder": test_undispatched_holder();
+      "undispatched":        test_undispatched();
       default:               fail($sformatf("unknown test %s", test_name));
     endcase
 
