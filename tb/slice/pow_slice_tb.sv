@@ -2631,16 +2631,25 @@ module pow_slice_tb;
   // Undispatched holder: a release before the granted descriptor leaves
   // --------------------------------------------------------------------------
   // Four atomic flows arrive in cycles 10 to 16 and take the four dispatch
-  // credits, which are withheld. F's first descriptor arrives in cycle 18, is
-  // granted at its lookup and waits in the ready list; its second arrives in
-  // cycle 20 and waits on the lock. F has no holder until the first leaves on
-  // dsp_, so a release to F's entry is dropped and an asg_ records nothing.
+  // credits. In cycles 31 to 34 the top takes those four, and four more
+  // atomic flows arriving in cycles 40 to 46 take the credits again, which are
+  // then withheld. In cycle 61 the fourth flow is released and retires. F's
+  // first descriptor arrives in cycle 90, is granted at its lookup and waits
+  // in the ready list; its second arrives in cycle 92 and waits on the lock. F
+  // has no holder until the first leaves on dsp_, so a release to F's entry is
+  // dropped and an asg_ records nothing, while seven holders that did leave
+  // keep their lock.
   //
   // Entry allocation is not specified, so F's entry is found at the ports: an
   // asg_ to a free entry sets ERROR[2], and F's entry is taken from its first
-  // lookup, so it is the one entry outside the four dispatched flows whose
+  // lookup, so it is the one entry outside the seven dispatched flows whose
   // asg_ leaves ERROR[2] clear. The release goes to each entry so found.
+  // Taking the lowest free entry, the slice puts F on the retired flow's
+  // entry, with dispatched holders just below and above it; the case checks
+  // that placement.
   localparam logic [KEY_W-1:0] UNDISPATCHED_HOLDER_KEY = 24'h3C5A17;
+  localparam int               HOLDER_FLOWS            = 8;
+  localparam int               RETIRING_FLOW           = 3;
 
   // HOLDER fields of one entry
   task automatic check_holder_fields(int entry, bit held, bit recorded, logic [CORE_W-1:0] core, string what);
@@ -2664,8 +2673,10 @@ module pow_slice_tb;
   endtask
 
   task automatic test_undispatched_holder();
-    logic [KEY_W-1:0]  others[4];
-    logic [DESC_W-1:0] other_descs[4];
+    logic [KEY_W-1:0]  others[HOLDER_FLOWS];
+    logic [DESC_W-1:0] other_descs[HOLDER_FLOWS];
+    int                other_entries[HOLDER_FLOWS];
+    bit                taken_by_top[HOLDER_FLOWS];
     logic [DESC_W-1:0] first;
     logic [DESC_W-1:0] second;
     bit                dispatched_entry[IN_FLIGHT];
@@ -2684,33 +2695,62 @@ module pow_slice_tb;
     dsp_hold     = 1;
     cluster_hold = 1;
 
-    // Cycles 10 to 16: four atomic flows; cycles 18 and 20: F
+    // Cycles 10 to 16 and 40 to 46: eight atomic flows; cycles 90 and 92: F
     foreach (others[i]) begin
       other_descs[i] = new_desc(others[i]);
-      send_desc(others[i], other_descs[i], t0 + 10 + 2 * i);
+      send_desc(others[i], other_descs[i], t0 + ((i < 4) ? 10 : 40) + 2 * (i % 4));
     end
     first  = new_desc(UNDISPATCHED_HOLDER_KEY);
     second = new_desc(UNDISPATCHED_HOLDER_KEY);
     first[DESC_W-1 -: 8]  = 8'h01;
     second[DESC_W-1 -: 8] = 8'h02;
-    send_desc(UNDISPATCHED_HOLDER_KEY, first, t0 + 18);
-    send_desc(UNDISPATCHED_HOLDER_KEY, second, t0 + 20);
+    send_desc(UNDISPATCHED_HOLDER_KEY, first, t0 + 90);
+    send_desc(UNDISPATCHED_HOLDER_KEY, second, t0 + 92);
 
-    wait (now >= t0 + 40);
-    check((dsp_count - dsp_base) == 4, $sformatf("undispatched holder: %0d dispatches by cycle 40, expected 4", (dsp_count - dsp_base)));
+    // Cycles 31 to 34: the top takes the first four and assigns their cores
+    wait (now >= t0 + 30);
+    check((dsp_count - dsp_base) == 4, $sformatf("undispatched holder: %0d dispatches by cycle 30, expected 4", (dsp_count - dsp_base)));
+    dsp_grant = 4;
+
+    // Cycles 46 to 52: the second four take the returned credits
+    wait (now >= t0 + 60);
+    check((dsp_count - dsp_base) == HOLDER_FLOWS,
+          $sformatf("undispatched holder: %0d dispatches by cycle 60, expected %0d", (dsp_count - dsp_base), HOLDER_FLOWS));
     foreach (others[i]) begin
-      expect_dispatch(other_descs[i], 16 + 2 * i, 0, $sformatf("undispatched holder: flow %0d", i));
+      expect_dispatch(other_descs[i], ((i < 4) ? 16 : 46) + 2 * (i % 4), 0, $sformatf("undispatched holder: flow %0d", i));
+      other_entries[i] = dispatch_entry(other_descs[i]);
+      taken_by_top[i]  = (i < 4);
     end
+
+    // Cycle 61: the fourth flow's release, which retires it
+    release_job = -1;
+    foreach (jobs[i]) begin
+      if (release_job < 0 && jobs[i].hold && jobs[i].is_release &&
+          jobs[i].entry == other_entries[RETIRING_FLOW]) release_job = i;
+    end
+    check(release_job >= 0, "undispatched holder: the fourth flow not held at a core");
+    if (release_job >= 0) begin
+      jobs[release_job].hold = 0;
+      jobs[release_job].due  = now + 1;
+    end
+    wait (now >= t0 + 70);
+    csr_expect(REG_RELEASES, '1, 1, "undispatched holder: RELEASES after the fourth flow's release");
+    csr_expect(REG_CAM, 32'h7F, HOLDER_FLOWS - 1, "undispatched holder: CAM entries after the fourth flow retired");
+
+    // Cycle 110: F granted and waiting, the seven others dispatched
+    wait (now >= t0 + 110);
+    check((dsp_count - dsp_base) == HOLDER_FLOWS,
+          $sformatf("undispatched holder: %0d dispatches by cycle 110, expected %0d", (dsp_count - dsp_base), HOLDER_FLOWS));
     check(find_dispatch(first) < 0, "undispatched holder: F's first descriptor was dispatched without a credit");
     check(find_dispatch(second) < 0, "undispatched holder: F's second descriptor was dispatched without a credit");
-    csr_expect(REG_CAM, 32'h7F, 5, "undispatched holder: CAM entries with F in flight");
+    csr_expect(REG_CAM, 32'h7F, HOLDER_FLOWS, "undispatched holder: CAM entries with F in flight");
     csr_expect(REG_WQ, 32'h1FF, 2, "undispatched holder: F's two descriptors in the work queue");
     csr_expect(REG_ERROR, '1, 0, "undispatched holder: ERROR before the assignments");
 
     // An asg_ to each entry that no dispatched flow holds
     foreach (dispatched_entry[e]) dispatched_entry[e] = 0;
     foreach (others[i]) begin
-      if (entry_of(others[i]) >= 0) dispatched_entry[entry_of(others[i])] = 1;
+      if (i != RETIRING_FLOW && other_entries[i] >= 0) dispatched_entry[other_entries[i]] = 1;
     end
     for (int e = 0; e < IN_FLIGHT; e++) begin
       if (!dispatched_entry[e]) begin
@@ -2730,19 +2770,31 @@ module pow_slice_tb;
                     found.size()));
     entry = (found.size() != 0) ? found[0] : 0;
     $display("undispatched holder: F's entry %0d, found by assignment before its dispatch", entry);
+    check(entry > 0 && entry < IN_FLIGHT - 1 && dispatched_entry[entry - 1] && dispatched_entry[entry + 1],
+          $sformatf("undispatched holder: F's entry %0d lacks a dispatched holder on the entry below or above", entry));
     check_holder_fields(entry, 0, 0, '0, "undispatched holder: F after an asg_ before its dispatch");
 
     // Release to F's entry with the first descriptor still in the ready list
     foreach (found[i]) push_bad(1, found[i], 0);
     cycles(30);
-    check((dsp_count - dsp_base) == 4, $sformatf("undispatched holder: %0d dispatches after the early release, expected 4", (dsp_count - dsp_base)));
+    check((dsp_count - dsp_base) == HOLDER_FLOWS,
+          $sformatf("undispatched holder: %0d dispatches after the early release, expected %0d", (dsp_count - dsp_base), HOLDER_FLOWS));
+    check(find_dispatch(second) < 0, "undispatched holder: F's second descriptor dispatched after the early release");
     csr_expect(REG_ERROR, '1, 32'h1, "undispatched holder: ERROR after a release to F before its dispatch");
-    csr_expect(REG_RELEASES, '1, 0, "undispatched holder: RELEASES after a release to F before its dispatch");
+    csr_expect(REG_RELEASES, '1, 1, "undispatched holder: RELEASES after a release to F before its dispatch");
     check_holder_fields(entry, 0, 0, '0, "undispatched holder: F after the early release");
+
+    // Each dispatched holder keeps its lock, with a core only where the top took it
+    foreach (others[i]) begin
+      if (i != RETIRING_FLOW && other_entries[i] >= 0) begin
+        check_holder_fields(other_entries[i], 1, taken_by_top[i], taken_by_top[i] ? asg_core_of[other_entries[i]] : '0,
+                            $sformatf("undispatched holder: flow %0d on entry %0d after the early release", i, other_entries[i]));
+      end
+    end
 
     // One credit: F's first leaves and holds the lock, with no core recorded
     dsp_grant = 1;
-    wait_dispatches(dsp_base + 5, 40);
+    wait_dispatches(dsp_base + HOLDER_FLOWS + 1, 40);
     cycles(4);
     expect_dispatch(first, -1, 0, "undispatched holder: F's first descriptor after a credit returned");
     check(dispatch_entry(first) == entry,
@@ -2756,9 +2808,10 @@ module pow_slice_tb;
     cycles(40);
     check(find_dispatch(second) < 0,
           "undispatched holder: F's second descriptor dispatched while the first is dispatched and not released");
-    check((dsp_count - dsp_base) == 5, $sformatf("undispatched holder: %0d dispatches before F's release, expected 5", (dsp_count - dsp_base)));
+    check((dsp_count - dsp_base) == HOLDER_FLOWS + 1,
+          $sformatf("undispatched holder: %0d dispatches before F's release, expected %0d", (dsp_count - dsp_base), HOLDER_FLOWS + 1));
     csr_expect(REG_WQ, 32'h1FF, 1, "undispatched holder: F's second descriptor waiting on the lock");
-    csr_expect(REG_RELEASES, '1, 0, "undispatched holder: RELEASES before F's release");
+    csr_expect(REG_RELEASES, '1, 1, "undispatched holder: RELEASES before F's release");
     check(asg_core_of.exists(entry), "undispatched holder: no asg_ sent for F's first descriptor");
     if (asg_core_of.exists(entry)) begin
       check_holder_fields(entry, 1, 1, asg_core_of[entry], "undispatched holder: F after its asg_");
@@ -2774,13 +2827,13 @@ module pow_slice_tb;
       jobs[release_job].hold = 0;
       jobs[release_job].due  = now + 1;
     end
-    wait_dispatches(dsp_base + 6, 100);
+    wait_dispatches(dsp_base + HOLDER_FLOWS + 2, 100);
     expect_dispatch(second, -1, 1, "undispatched holder: F's second descriptor after F's release");
-    csr_expect(REG_RELEASES, '1, 1, "undispatched holder: RELEASES after F's release");
+    csr_expect(REG_RELEASES, '1, 2, "undispatched holder: RELEASES after F's release");
 
     release_holds(1, 10);
     drain();
-    csr_expect(REG_RELEASES, '1, 6, "undispatched holder: RELEASES after every holder released");
+    csr_expect(REG_RELEASES, '1, HOLDER_FLOWS + 2, "undispatched holder: RELEASES after every holder released");
     log_dispatch = 0;
     check_counters("undispatched holder");
     csr_write_word(REG_ERROR, 32'h1);
