@@ -75,5 +75,5 @@ Unchecked
 
 The wire length between each scan input's pin and its first cell was not
 measured on this layout. The comparison was made against the slack tables of
-the ``--only slack`` run of top_slack_8, not those of signoff_all_7; both time
-the same layout with the same deck.
+the ``--only slack`` run of top_slack_8. Their slack rows at SS and FF are
+equal, line for line, to those of signoff_all_7's top run on the same layout.
