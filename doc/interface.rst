@@ -476,9 +476,9 @@ free entry is dropped and sets ERROR[0] of the slice. An atomic entry has a
 holder from the dispatch of its granted descriptor until a release to it is
 accepted, so a granted descriptor that waits in the ready list is not yet a
 holder. An ordered completion to a slot that is not outstanding for its entry,
-or to an atomic entry, is dropped and sets ERROR[1]. A slot is outstanding
-from the dispatch of its descriptor until its completion is accepted. An entry of IN_FLIGHT or above on cpl\_ or
-on asg\_ counts as a free entry.
+or to an atomic entry, is dropped and sets ERROR[1]. A slot is outstanding from
+the dispatch of its descriptor until its completion is accepted. An entry of
+IN_FLIGHT or above on cpl\_ or on asg\_ counts as a free entry.
 
 7 Registers
 ===========
