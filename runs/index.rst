@@ -66,6 +66,12 @@ mutants_5              both       14e2ee5     function           --        --   
 mutants_6              both       2c76496     function           --        --        --        --        --     --
 signoff_all_6          both       2c76496     SIGNOFF PASS both  0 (+17)   0         +10.6     none      0      203,790
 views_6                pow_top    2c76496     views, timing      --        --        --        --        --     --
+undispatched_1         pow_slice  9ebf624     function           --        --        --        --        --     --
+top_slack_8            pow_top    dc2b119     sign-off timing    0 (+30)   0         +10.1     none      0      203,140
+views_7                pow_top    dc2b119     views, timing      --        --        --        --        --     --
+signoff_all_7          both       9c5a8b7     slice PASS, cut    --        --        --        --        --     --
+mutants_7              both       358c42d     function           --        --        --        --        --     --
+signoff_all_8          both       dc517f0     SIGNOFF PASS both  0 (+30)   0         +10.1     none      0      203,140
 =====================  =========  ==========  =================  ========  ========  ========  ========  =====  ===========
 
 The records are in this folder under the run's name. A positive WNS is shown

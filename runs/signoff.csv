@@ -17,16 +17,16 @@ pow_top,bench_cycles,5695
 pow_top,bench_descriptors_per_cycle,2
 pow_top,bench_storm_window_end_ns,3795.7
 pow_top,bench_storm_window_start_ns,462.7
-pow_top,cell_area_um2,12867.7
+pow_top,cell_area_um2,12769.2
 pow_top,core_area_um2,297223
 pow_top,die_area_um2,300004
 pow_top,excepted_endpoints,24
 pow_top,exceptions,5
-pow_top,hold_slack_ns,0.010611
+pow_top,hold_slack_ns,0.010123
 pow_top,max_delays_ns,11.111
 pow_top,period_ns,1.111
-pow_top,power_mw,218.782
-pow_top,setup_slack_ns,0.016926
+pow_top,power_mw,220.238
+pow_top,setup_slack_ns,0.02993
 pow_top,synth_cells,45497
 pow_top,timed_endpoints,95888
-pow_top,wire_length_um,1.71895e+06
+pow_top,wire_length_um,1.66529e+06
