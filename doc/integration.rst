@@ -5,8 +5,8 @@ Wainfleet-POW Integration Notes
 pow_top is delivered as a hard block of 304.668 x 984.69 um in ASAP7, with the
 eight pow_slice instances and their 24 SRAMs inside it. It has one supply pair,
 a 900 MHz core clock and a 450 MHz CSR clock. The figures below come from the
-layouts that ``make signoff`` signed off at commit 7398a14 (run
-signoff_all_5, release 1.2), unless a figure names another run.
+layouts that ``make signoff`` signed off at commit dc517f0 (run
+signoff_all_8, release 1.3), unless a figure names another run.
 
 1 Clocks
 ========
@@ -30,24 +30,24 @@ registers with the slices read as blocks (Wainfleet-POW Specification, section
 clocked as if the block's port registers sat at the reference register's
 arrival, and the chip's clock tree should treat it as the block's insertion
 delay. The mean arrival over the port registers of each clock, and the largest
-offset of one from it, are given below for each corner (signoff_all_5). The
+offset of one from it, are given below for each corner (signoff_all_8). The
 limit on the offset is 5% of the clock's period.
 
 =======  ==========================  ============  ==============  ==============  ========
 Clock    Corner                      Mean arrival  Port registers  Largest offset  Limit
 =======  ==========================  ============  ==============  ==============  ========
-clk      SS (0.63 V, 100 C)          734.0 ps      1,585           38.9 ps         55.6 ps
-clk      TT (0.70 V, 25 C)           546.1 ps      1,585           23.5 ps         55.6 ps
-clk      FF (0.77 V, 0 C)            438.7 ps      1,585           16.3 ps         55.6 ps
-csr_clk  SS                          727.1 ps      103             1.7 ps          111.1 ps
-csr_clk  TT                          536.8 ps      103             1.3 ps          111.1 ps
-csr_clk  FF                          422.8 ps      103             1.1 ps          111.1 ps
+clk      SS (0.63 V, 100 C)          662.1 ps      1,589           27.6 ps         55.6 ps
+clk      TT (0.70 V, 25 C)           488.5 ps      1,589           25.3 ps         55.6 ps
+clk      FF (0.77 V, 0 C)            389.9 ps      1,589           27.3 ps         55.6 ps
+csr_clk  SS                          657.6 ps      103             2.7 ps          111.1 ps
+csr_clk  TT                          485.2 ps      103             2.2 ps          111.1 ps
+csr_clk  FF                          382.2 ps      103             2.0 ps          111.1 ps
 =======  ==========================  ============  ==============  ==============  ========
 
-The csr_clk port registers' mean lies within 15.9 ps of the clk port
-registers' mean at every corner (6.9 ps at SS, 9.3 ps at TT, 15.9 ps at FF).
+The csr_clk port registers' mean lies within 7.7 ps of the clk port
+registers' mean at every corner (4.5 ps at SS, 3.3 ps at TT, 7.7 ps at FF).
 That offset is inside the block and is covered by its own timing. The worst
-clock slew at a register pin is 56.2 ps at TT (signoff_all_5).
+clock slew at a register pin is 28.5 ps at TT (signoff_all_8).
 
 The block times the crossings between clk and csr_clk as if the two pins were
 aligned, and its Liberty views hold no check between its internal registers
@@ -57,27 +57,30 @@ the coinciding clk edge at the clk pin before a crossing fails. Each figure is
 the smaller of the two slacks that the skew takes from: for csr_clk late, the
 hold of paths from clk into csr_clk and the setup of paths from csr_clk into
 clk, and for csr_clk early the other two. They come from sign-off's slack
-tables in signoff_all_5 (``scripts/crossing_skew.py``), which hold the worst
+tables in signoff_all_8 (``scripts/crossing_skew.py``), which hold the worst
 path of each endpoint.
 
 =====  ==========================  ======================  =======================
 Mode   Corner                      csr_clk late, at most   csr_clk early, at most
 =====  ==========================  ======================  =======================
-func   SS (0.63 V, 100 C)          69.4 ps                 73.5 ps
-func   TT (0.70 V, 25 C)           91.6 ps                 45.0 ps
-func   FF (0.77 V, 0 C)            75.8 ps                 14.5 ps
-shift  SS                          126.0 ps                73.5 ps
-shift  TT                          91.6 ps                 45.0 ps
-shift  FF                          75.8 ps                 14.5 ps
+func   SS (0.63 V, 100 C)          131.2 ps                62.4 ps
+func   TT (0.70 V, 25 C)           88.1 ps                 35.0 ps
+func   FF (0.77 V, 0 C)            66.6 ps                 10.2 ps
+shift  SS                          131.2 ps                62.4 ps
+shift  TT                          88.1 ps                 35.0 ps
+shift  FF                          66.6 ps                 10.2 ps
 =====  ==========================  ======================  =======================
 
 The early limit at FF is set by the hold of the register-bus crossing from
-csr_clk (u_csr_axi.request_wdata into u_csr_bridge.bus_wdata), +14.5 ps in
-sign-off. Flat timing of the same layout with the slices' netlists reads that
-crossing no lower than +11.5 ps at FF, and the same tool read it 11.9 ps below
-sign-off on release 1.1's layout (flat_hold_1), so the two pins should be
-driven with their rising edges aligned and the chip should keep csr_clk
-within 11.5 ps early and 69.4 ps late of clk at the pins.
+csr_clk (u_csr_axi.request_wdata[28] into u_csr_bridge.bus_wdata[28]),
++10.2 ps in sign-off. Flat timing of the same layout with the slices'
+netlists (``make flat-timing``, the flow's timer) reads that crossing lower,
++3.0 ps at FF at u_csr_bridge.bus_addr[5] from u_csr_axi.request_addr[7],
+where sign-off reads +10.4 ps. That difference was not traced on this
+layout; flat_hold_1 traced one of its kind on release 1.1's layout to the
+flow's timer model. The two pins should therefore be driven with their
+rising edges aligned, and the chip should keep csr_clk within 3.0 ps early
+and 66.6 ps late of clk at the pins.
 
 2 Resets
 ========
@@ -156,10 +159,10 @@ axi\_             csr_clk  1,110 ps      1,110 ps
 
 In shift every port has 4.0 ns (40% of the 10 ns period). The budgets assume a
 BUFx4_ASAP7_75t_R driving each input and 5 fF on each output. At sign-off the
-block's side closes with setup +16.9 ps at SS (prs0_desc[18]) and hold +10.6 ps
-at FF (axi_awaddr[5]) on input paths, and with setup +161.6 ps at SS
-(clu1_rx_credit) and hold +48.7 ps at FF (axi_wready) on output paths
-(signoff_all_5).
+block's side closes with setup +48.8 ps at SS (clu3_rx_valid) and hold
++11.4 ps at FF (axi_awaddr[4]) on input paths, and with setup +234.8 ps at SS
+(clu3_rx_credit) and hold +47.8 ps at FF (egr0_desc[91]) on output paths
+(signoff_all_8).
 
 4 Cluster links
 ===============
@@ -217,8 +220,8 @@ M9 straps, 1.8 um wide and running nearly the full height of the die, 53 on VDD 
 54 on VSS, a VDD and VSS pair every 5.6 um (signoff_all_2). A bump array on
 another grid needs the top's grid and drop analysis to be redone.
 
-In the lock storm the block draws 218.8 mW at SS, which is 347 mA at 0.63 V,
-or about 2.9 mA a VDD bump (signoff_all_5). The
+In the lock storm the block draws 220.2 mW at SS, which is 350 mA at 0.63 V,
+or about 2.9 mA a VDD bump (signoff_all_8). The
 static drop is limited to 3% of the supply on each rail at 1.25 times that
 power, measured from the bumps, so the package and the bumps themselves are
 outside it. The block's own share and its results are given in the
@@ -235,10 +238,10 @@ rising edges in shift, within the skew that section 1 gives for shift. Clock
 gates take scan_en on their test enable.
 
 Each chain holds four of the slices' 64 chains and a sixteenth of the top's
-own flip-flops. The chains hold 8,025 or 8,026 flip-flops each (scan shift
-simulation of ``make checks`` in signoff_all_5), so a full load
-takes 8,026 shift cycles, 80.3 us at 100 MHz. The slice chains hold 1,659 or
-1,660 flip-flops each. The reset synchronizers and the SRAMs are outside the
+own flip-flops. The chains hold 8,050 to 8,052 flip-flops each (scan shift
+simulation of ``make checks`` in signoff_all_8), so a full load takes 8,052
+shift cycles, 80.5 us at 100 MHz. The slice chains hold 1,665 or 1,666
+flip-flops each. The reset synchronizers and the SRAMs are outside the
 chains. The chain order is fixed by the flow after placement and is read from
 the netlist. A reset is required after scan before functional use.
 
@@ -281,19 +284,15 @@ at the top.
 
 The top's Liberty views were timed alone against sign-off's timing of the same
 layout at the worst arc of each port group, setup and hold, at SS and FF (run
-views_5, on the layout of release 1.2). Thirteen of the 14 group arcs agree
-within 0.3 ps at each corner. The scan group's setup arc reads 7.7 ps (SS) and
-6.1 ps (FF) below sign-off at scan_in[9], with over 200 ps of slack, which
-misses the 5 ps that these notes aim at. The cause lies at four inputs,
-scan_in[0], [8], [9] and [14], whose pins have 26 to 36 um of wire before
-their first cell (views_6): a view gives each pin its wire as one capacitance,
-so the driving cell of section 3 is slower into it than into the wire itself.
-At those four inputs the views read setup up to 12.7 ps below sign-off and
-hold up to 11.2 ps above it (SS; 7.9 and 7.0 ps at FF). Their hold slack in
-sign-off is 26.6 ps or more; a chip should keep 12 ps more hold at them than
-the views show. No port of the views has negative slack with the budgets of
-section 3. Input hold at FF is the thinnest figure, with +10.6 ps at
-axi_awaddr[5] in sign-off and +10.7 ps in the view.
+views_7, on the layout of release 1.3). All 14 group arcs agree within 0.5 ps
+at each corner, and no port of the views has negative slack with the budgets
+of section 3. Single ports can differ more where a view gives a pin's wire as
+one capacitance, so that the driving cell of section 3 is slower into it than
+into the wire itself. Among the scan inputs the largest such difference is at
+scan_in[9], where the view reads hold 3.6 ps above sign-off at SS and 3.2 ps
+at FF, with 122.0 ps and 45.2 ps of hold in sign-off. Input hold at FF is the
+thinnest figure, with +11.4 ps at axi_awaddr[4] in sign-off and +11.5 ps in
+the view.
 
 The SRAMs have no layout in the kit, so both GDS files hold them as empty
 cells named fakeram_256x128 and fakeram_256x64, which must be merged with the
@@ -302,9 +301,9 @@ kit has one set of extraction rules, so a single extraction serves the SS, TT
 and FF corners at both levels.
 
 Sign-off runs its DRC deck on sampled windows of the GDS, 614 of the top's
-3,069 and 49 of the slice's 242 (signoff_all_5), so a DRC run over the whole
-GDS remains to be done. Both levels gave SIGNOFF PASS in signoff_all_5
-(commit 7398a14, release 1.2).
+3,069 and 49 of the slice's 242 (signoff_all_8), so a DRC run over the whole
+GDS remains to be done. Both levels gave SIGNOFF PASS in signoff_all_8
+(commit dc517f0, release 1.3).
 
 10 Estimates
 ============
@@ -317,7 +316,7 @@ The figures below rest on estimates.
   those corners.
 - The SRAM power is partly assumed. Sign-off adds 3.2 mW for each
   fakeram_256x128 and 1.8 mW for each fakeram_256x64 to the power that the
-  typical views state, 65.6 mW of the block's 218.8 mW (Wainfleet-POW
+  typical views state, 65.6 mW of the block's 220.2 mW (Wainfleet-POW
   Specification, section 5.3).
 - The power comes from a simulation without cell delays, so glitch power is
   left out, and each slice is counted at the power of the slice testbench's

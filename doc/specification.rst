@@ -504,7 +504,7 @@ bumps (6 columns of 20) and 114 VSS bumps (6 columns of 19) on the
 and its pads reach the straps on the die. Each 16 um pad covers two or three
 M9 straps of its net, and the top's drop analysis feeds those straps at points
 2 um apart under the pad (2,560 points on VDD and 2,432 on VSS in
-signoff_all_5).
+signoff_all_8).
 
 Every layer of the grid carries one VDD and one VSS strap in each pitch, as
 given below.
@@ -551,8 +551,8 @@ analysis is fed at exactly these points, which are computed from the top's
 floorplan. The slice's LEF cuts each M6 supply strap into segments that end
 half-way between the top's M7 straps of its net, so the top's analysis draws
 the slice's current where the M7 straps land, as the slice's own grid
-delivers it. The metal of the pins is unchanged. At its 24.16 mW a slice draws
-38.3 mA at 0.63 V (signoff_all_2).
+delivers it. The metal of the pins is unchanged. At its 24.04 mW a slice draws
+38.2 mA at 0.63 V (signoff_all_8).
 
 The kit's SRAMs carry their M4 supply stripes 96 nm wide, an even multiple of
 M4's minimum width, which rule M4.W.3 forbids, and the SRAMs are black boxes
@@ -614,7 +614,7 @@ a descriptor in each arrival slot with a probability of one half, which is
 0.25 descriptors a cycle as in the lock storm, half of them atomic on 6 flows
 and half ordered on 16 flows, with services of 4 to 48 cycles. It runs 4,000
 slots and then drains, and its activity is counted over the whole run
-(9,095 ns in signoff_all_5). The top counts each slice at the power of that
+(9,095 ns in signoff_all_8). The top counts each slice at the power of that
 run, not at the slices' activity in the lock storm.
 
 The kit's SRAM views are typical only. Sign-off counts the power that they
@@ -626,18 +626,18 @@ made up as below.
 =================================================  ========  =============================
 Part                                               Power     Run
 =================================================  ========  =============================
-Top's own cells in the lock-storm window           27.88 mW  signoff_all_5
-(leakage 0.84 mW)
-One slice in its workload run                      23.86 mW  signoff_all_5
-Of that, standard cells                            7.93 mW   signoff_all_5
-Of that, three SRAMs as their views state          7.74 mW   signoff_all_5
-Of that, assumed SRAM power                        8.2 mW    signoff_all_5
-Eight slices                                       190.9 mW  signoff_all_5
-Block                                              218.8 mW  signoff_all_5
+Top's own cells in the lock-storm window           27.93 mW  signoff_all_8
+(leakage 0.85 mW)
+One slice in its workload run                      24.04 mW  signoff_all_8
+Of that, standard cells                            8.11 mW   signoff_all_8
+Of that, three SRAMs as their views state          7.73 mW   signoff_all_8
+Of that, assumed SRAM power                        8.2 mW    signoff_all_8
+Eight slices                                       192.3 mW  signoff_all_8
+Block                                              220.2 mW  signoff_all_8
 =================================================  ========  =============================
 
-The block draws 347 mA at 0.63 V (release 1.1: 223.4 mW with the top's own
-cells at 30.14 mW, in signoff_all_4; release 1.0: 221.6 mW and 28.35 mW, in
+The block draws 350 mA at 0.63 V (release 1.2: 218.8 mW with the top's own
+cells at 27.88 mW, in signoff_all_5; release 1.0: 221.6 mW and 28.35 mW, in
 signoff_all_2). The power, and every drop derived from it,
 is an estimate, because part of the SRAM power is assumed, the SRAM views are
 typical only, and the activity comes from a simulation without cell delays,
@@ -651,27 +651,28 @@ power and at 1.25 times it. The analysis is static, with ideal supplies at the
 feed points, so the drop scales linearly with the current. The column at 1.25
 times is therefore the simulated drop multiplied by 1.25. The sum adds the
 worst point of each level, although the two do not coincide (the top's lie
-on both rails at the clock root buffer clkbuf_1_0_0_clk in the west strip,
-near (39.8, 418.8) um; the slice's at its lock-table SRAM), so it
-bounds the drop seen by a cell inside a slice. All drops are estimates
-(section 5.3). The maps of this run are
-``runs/img/top_ir_vdd_signoff_all_5.png`` and the like for each level and rail.
+at port buffers of the east strip, port_buffer119660 near (303.3, 516.5) um
+on VDD and port_buffer119688 near (303.3, 525.4) um on VSS; the slice's at
+its lock-table SRAM), so it bounds the drop seen by a cell inside a slice.
+All drops are estimates (section 5.3). The maps of this run are
+``runs/img/top_ir_vdd_signoff_all_8.png`` and the like for each level and
+rail.
 
 =========  ====  ==============  ===============  ===============  ==============
 Level      Rail  Run             At the           At 1.25 times    Limit at 1.25
                                  workload's                        times
                                  power
 =========  ====  ==============  ===============  ===============  ==============
-pow_top    VDD   signoff_all_5   0.61% (3.86 mV)  0.77% (4.83 mV)  2.0%
-pow_top    VSS   signoff_all_5   0.70% (4.38 mV)  0.87% (5.47 mV)  2.0%
-pow_slice  VDD   signoff_all_5   0.33% (2.07 mV)  0.41% (2.59 mV)  1.0%
-pow_slice  VSS   signoff_all_5   0.32% (2.00 mV)  0.40% (2.50 mV)  1.0%
-Sum        VDD                   0.94% (5.93 mV)  1.18% (7.41 mV)  3.0% (18.9 mV)
-Sum        VSS                   1.01% (6.38 mV)  1.27% (7.97 mV)  3.0% (18.9 mV)
+pow_top    VDD   signoff_all_8   0.53% (3.34 mV)  0.66% (4.18 mV)  2.0%
+pow_top    VSS   signoff_all_8   0.60% (3.77 mV)  0.75% (4.71 mV)  2.0%
+pow_slice  VDD   signoff_all_8   0.33% (2.07 mV)  0.41% (2.59 mV)  1.0%
+pow_slice  VSS   signoff_all_8   0.32% (2.00 mV)  0.40% (2.50 mV)  1.0%
+Sum        VDD                   0.86% (5.41 mV)  1.07% (6.76 mV)  3.0% (18.9 mV)
+Sum        VSS                   0.91% (5.77 mV)  1.14% (7.21 mV)  3.0% (18.9 mV)
 =========  ====  ==============  ===============  ===============  ==============
 
-At 1.25 times the workload's power the larger sum, 1.27% on VSS, leaves
-10.9 mV of the 18.9 mV limit.
+At 1.25 times the workload's power the larger sum, 1.14% on VSS, leaves
+11.7 mV of the 18.9 mV limit.
 
 5.5 Tracks under the slice's straps
 -----------------------------------

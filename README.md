@@ -10,159 +10,159 @@ flow in sequence. It is built in ASAP7 at 900 MHz as two levels: `pow_slice`,
 hardened and placed eight times with three SRAMs each, and `pow_top`, a
 304.668 x 984.69 um block.
 
-<img src="doc/top_layout.png" alt="pow_top as signed off in release 1.2 (signoff_all_5, commit 7398a14)" width="160">
+<img src="doc/top_layout.png" alt="pow_top as signed off in release 1.3 (signoff_all_8, commit dc517f0)" width="160">
 
 The specification, interface, integration notes, protocol models and review
 table are in `doc/` (reStructuredText). The run records are in `runs/`, with
 their table in `runs/index.rst`. The tools and their versions are in
 `tools/README.rst`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2's design and layouts are those of commit 7398a14.
-`SIGNOFF_RECORD=1 make signoff` from a clean clone of that commit (run
-signoff_all_5) gave SIGNOFF PASS on `pow_slice` and on `pow_top`, and wrote
-their figures to runs/signoff.csv. The project steps passed but one: the
-four-state check's failing case still held release 1.1's egress unit and
-failed for another reason; it was made again from the repaired unit (14e2ee5),
-and `make checks` then passed on the same build. The commits after 7398a14
-change no RTL, constraint or flow file: they add the slice bench run
-egress_slots, the top bench run core_recorded, that failing case, the
-crossing-skew script, a pending row, documents and records. Every figure below
-is from signoff_all_5 unless the source names another. `SIGNOFF_SLICE=release
-SIGNOFF_TOP=release make signoff` from a clean clone of 2c76496, in an empty
-build folder (run signoff_all_6), rebuilt both layouts from the committed
-files, gave SIGNOFF PASS on both levels under the release bars (records 16 of
-16 and 19 of 19), passed every project step, and repeated every figure of
-signoff_all_5.
+Release 1.3 is commit dc517f0. It repairs the slice's check of completions,
+releases and asg\_ against the dispatch (Interface 5.7 and 6.5): a reorder
+slot counts as outstanding, and a granted atomic descriptor as the holder,
+only from the dsp\_ transfer that carries it. In release 1.2 a completion to
+the slot of an ordered descriptor that still waited in the ready list for a
+dispatch credit was applied, and a release to a granted but undispatched
+holder passed the lock to the next waiter (undispatched_1). The slice run
+`undispatched` fails on release 1.2's RTL and passes on 1.3's.
 
-Release 1.1 is commit 0cbdf15 (signoff_all_4, release runs of both levels),
-and release 1.0 is commit dba0373. Each rebuilds from its commit with
-`SIGNOFF_SLICE=release SIGNOFF_TOP=release make signoff`; the flow's stages
-rerun by content and the GDS carries no time stamps (repro_1). Release 1.1's
-hold ECO list is kept as `flow/pow_top/eco_hold_1.1.tsv` outside the build;
-at 0cbdf15 it is `flow/pow_top/eco_hold.tsv`.
+Both levels have a new layout, with a new hold ECO round of the top (46
+buffers ahead of 43 endpoints below 10 ps of hold, most of them on the
+csr_clk-to-clk crossing; top_slack_8). `SIGNOFF_SLICE=release
+SIGNOFF_TOP=record make signoff` from a clean clone of dc517f0, in an empty
+build folder on a newly provided machine (run signoff_all_8), rebuilt both
+layouts from the committed files and gave SIGNOFF PASS on both levels:
+`pow_slice` as a release run (29 passed, record 16 of 16 against the figures
+that signoff_all_7 recorded at 9c5a8b7, all of which came out the same),
+`pow_top` recording its figures to runs/signoff.csv (29 passed). Every
+project step passed (floorplan, checks, flat timing, IR maps). The commits
+after dc517f0 change records and documents only. Every figure below is from
+signoff_all_8 unless its source names another run.
 
-What 1.2 changed against 1.1, each with a test of the project's testbench of
-that level that fails on 1.1's RTL and passes on 1.2's (the records give the
-messages):
-
-| Change | Test or check | Record |
+| Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
-| An ordered flow retires in the completion slot whose pop empties its reorder list, so write-backs follow the order of retires | slice runs ordered_retire, retire_order | retire_order_1 |
-| Link order by arrival stamps compared modulo their range, for any waiting time | top run link_order | top_repairs_1 |
-| A cluN_rx_credit pulse counts as held from the cycle in which a beat sent with it can arrive | top runs rx_credit_start, rx_credit_traffic | top_repairs_1 |
-| rst_n reaches the AXI4-Lite slave only through bridge_up; each clk synchronizer feeds one plain register | `make reset-fanout` on the final netlist | top_repairs_1 |
-| No reset repeats a bridge request | top run csr_reset_write | top_repairs_1 |
-| csr_rst_n's wire bounded by the clk period | constraints | top_repairs_1 |
-| The slice's clock pin on its west edge, checked there by the floorplan check | `make check-floorplan` | signoff_all_5 |
-| Slice unread-input waiver names csr_wdata[31:7] only | sign-off's structure check | signoff_all_5 |
-| Flat timing adds hold at SS in func and shift | `make flat-timing` | signoff_all_5 |
-| A new hold ECO list for the new layout (15 buffers) | sign-off's slack check | top_slack_7 |
+| Slice setup at SS / hold at FF | +38.4 / +11.4 ps | +37.7 / +11.6 ps |
+| Top setup at SS / hold at FF | +16.9 / +10.6 ps | +29.9 / +10.1 ps |
+| Flat timing, hold at FF | +10.5 ps | +3.0 ps (u_csr_bridge.bus_addr[5], on the csr_clk-to-clk crossing) |
+| Top's own power, lock storm at SS | 27.88 mW | 27.93 mW |
+| Whole block's power, lock storm at SS | 218.8 mW | 220.2 mW |
+| Slice power, workload | 23.86 mW | 24.04 mW |
+| Static IR drop of the top, VDD / VSS | 0.61% / 0.70% | 0.53% / 0.60% |
+| Top wire length | 1.719 m | 1.665 m |
+| Slice cells after synthesis | 39,369 | 39,542 |
+| Top timing-repair cells / standard cells | 17,182 / 66,542 | 17,701 / 67,751 |
+| Top's worst clock-pin slew at TT | 56.2 ps | 28.5 ps |
 
-| Figure | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Slice setup at SS / hold at FF | +54.7 / +11.5 ps | +38.4 / +11.4 ps |
-| Top setup at SS / hold at FF | +33.9 / +9.5 ps | +16.9 / +10.6 ps |
-| Top's own power, lock storm at SS | 30.14 mW | 27.88 mW |
-| Whole block's power, lock storm at SS | 223.4 mW | 218.8 mW |
-| Slice power, workload | 24.16 mW | 23.86 mW |
-| Static IR drop of the top, VDD / VSS | 0.46% / 0.74% | 0.61% / 0.70% |
-| Top wire length | 1.755 m | 1.719 m |
-| Top timing-repair cells / standard cells | 19,411 / 68,742 | 17,182 / 66,542 |
-| Top's worst clock-pin slew at TT | 33.7 ps | 56.2 ps |
+The free-lock latency (6 cycles), the slice rate (0.500 a cycle) and the
+lock storm (2.000 a cycle) are unchanged.
 
-The top's worst setup lies on u_ingress.pair_key[0][14] and [10], two parser
-inputs that the ECO buffered for hold (+7.4 and +7.8 ps before it); a round
-with a 5 ps target would have kept setup near +43 ps (top_slack_7).
+Release 1.2 is commit 7398a14 (signoff_all_5, and release runs of both
+levels at 2c76496 in signoff_all_6), release 1.1 is commit 0cbdf15
+(signoff_all_4), and release 1.0 is commit dba0373. Each rebuilds from its
+commit with `SIGNOFF_SLICE=release SIGNOFF_TOP=release make signoff`; the
+flow's stages rerun by content and the GDS carries no time stamps (repro_1).
+The hold ECO lists of the earlier layouts stay in the tree outside the build:
+`flow/pow_top/eco_hold_1.2.tsv` runs at 7398a14 and
+`flow/pow_top/eco_hold_1.1.tsv` at 0cbdf15, where each is
+`flow/pow_top/eco_hold.tsv`. The changes of each release and their tests are
+in the run records (release 1.2: retire_order_1, top_repairs_1,
+signoff_all_5).
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slice | 900 MHz, setup at SS, hold at SS and FF | setup +38.4 ps, hold +11.4 ps (FF), +29.1 ps (SS) | signoff_all_5, 7398a14 |
-| Core clock, top | 900 MHz, setup at SS, hold at SS and FF | setup +16.9 ps, hold +10.6 ps (FF), +21.0 ps (SS) | signoff_all_5, 7398a14 |
-| Flat timing across both levels | no negative slack | setup +18.5 ps at SS (+34.1 ps between registers); hold +21.0 ps at SS in func and in shift, +10.5 ps at FF in func and in shift | signoff_all_5, 7398a14 |
-| Free-lock latency | at most 6 cycles | 6 | signoff_all_5 (slice bench, workload) |
-| Slice saturated rate | at least 0.5 a cycle | 0.500 | signoff_all_5 (slice bench, saturation) |
-| Lock-storm rate | at least 2.0 a cycle | 2.000 | signoff_all_5 (top bench, lock_storm) |
-| Static IR drop, slice share | 0.8% at the workload's power | 0.33% VDD, 0.32% VSS (estimate) | signoff_all_5, 7398a14 |
-| Static IR drop, top share | 1.6% at the workload's power | 0.61% VDD, 0.70% VSS (estimate) | signoff_all_5, 7398a14 |
-| Static IR drop, both levels at 1.25 times the power | 3% per rail | 1.18% VDD, 1.27% VSS (estimate) | signoff_all_5, specification 5.4 |
-| Power at SS, lock storm | (for IR) | 218.8 mW, of which slices 8 x 23.86 mW (estimate) | signoff_all_5, 7398a14 |
-| Slice cells | 48,000 planned, 72,000 bar | 39,369 | signoff_all_5, 7398a14 |
-| Top own cells after synthesis | 32,000 planned, 48,000 bar | 45,497 | signoff_all_5, 7398a14 |
-| Top timing-repair cells after layout | aim of 20,000 | 17,182 (hold 6,746 and 15 by ECO, slew and load 10,380, setup remapping 41) | scripts/count_buffers.py on signoff_all_5's final netlist |
-| Top's own power in the lock storm | aim: below release 1.0's 28.35 mW | 27.88 mW | signoff_all_5 |
-| Top hold at FF | aim of +5.0 ps | +10.6 ps | signoff_all_5, 7398a14 |
-| Top views against sign-off | 5 ps at each port group's worst arc | 13 of 14 arcs within 0.3 ps; scan setup 7.7 ps (SS), 6.1 ps (FF): missed, at four scan inputs with long pin wires | views_5, views_6 (cause) |
-| Slice utilization | 54% | 56.0% (cells, taps, macros) | signoff_all_5 |
-| Slice outline | about 2:1, at least 92 um tall | 214.92 x 107.46 um core | signoff_all_5 |
-| Slice pins | inputs west, outputs east, register bus south | 700 pins on their sides, clk on the west edge | signoff_all_5 (check-floorplan) |
-| Channels between slices | at most 12 um | 11.34 um | signoff_all_5 (check of channels) |
-| SLVT share | at most 28% | slice 1.9%, top 2.2% (final netlists) | signoff_all_5 (check-slvt) |
-| Line coverage | at least 90% | slice 100%, top 99.3% | signoff_all_5, 7398a14 |
-| Mutants caught | 85% all, 70% control | slice 28 of 30, 18 of 20 (with egress_slots; 26 and 17 in signoff_all_5); top 27 of 30, 18 of 20 (with core_recorded; 26 and 18 in signoff_all_5) | make ci at 2c76496 (mutants_6) |
+| Core clock, slice | 900 MHz, setup at SS, hold at SS and FF | setup +37.7 ps, hold +11.6 ps (FF), +28.7 ps (SS) | signoff_all_8, dc517f0 |
+| Core clock, top | 900 MHz, setup at SS, hold at SS and FF | setup +29.9 ps, hold +10.1 ps (FF), +10.3 ps (SS) | signoff_all_8, dc517f0 |
+| Flat timing across both levels | no negative slack | setup +24.8 ps at SS (between registers and with ports); hold +10.1 ps at SS in func and in shift, +3.0 ps at FF in func and in shift | signoff_all_8, dc517f0 |
+| Free-lock latency | at most 6 cycles | 6 | signoff_all_8 (slice bench, workload) |
+| Slice saturated rate | at least 0.5 a cycle | 0.500 | signoff_all_8 (slice bench, saturation) |
+| Lock-storm rate | at least 2.0 a cycle | 2.000 | signoff_all_8 (top bench, lock_storm) |
+| Static IR drop, slice share | 0.8% at the workload's power | 0.33% VDD, 0.32% VSS (estimate) | signoff_all_8, dc517f0 |
+| Static IR drop, top share | 1.6% at the workload's power | 0.53% VDD, 0.60% VSS (estimate) | signoff_all_8, dc517f0 |
+| Static IR drop, both levels at 1.25 times the power | 3% per rail | 1.07% VDD, 1.14% VSS (estimate) | signoff_all_8, specification 5.4 |
+| Power at SS, lock storm | (for IR) | 220.2 mW, of which slices 8 x 24.04 mW (estimate) | signoff_all_8, dc517f0 |
+| Slice cells | 48,000 planned, 72,000 bar | 39,542 | signoff_all_8, dc517f0 |
+| Top own cells after synthesis | 32,000 planned, 48,000 bar | 45,497 | signoff_all_8, dc517f0 |
+| Top timing-repair cells after layout | aim of 20,000 | 17,701 (hold 4,273 and 46 by ECO, slew and load 7,928, setup rebuffering 5,377, setup remapping 77) | scripts/count_buffers.py on signoff_all_8's final netlist |
+| Top's own power in the lock storm | aim: below release 1.0's 28.35 mW | 27.93 mW | signoff_all_8 |
+| Top hold at FF | aim of +5.0 ps | +10.1 ps | signoff_all_8, dc517f0 |
+| Top views against sign-off | 5 ps at each port group's worst arc | 14 of 14 arcs within 0.5 ps at SS and FF | views_7 (layout of dc2b119, equal to dc517f0's) |
+| Slice utilization | 54% | 55.7% (cells, taps, macros) | signoff_all_8 |
+| Slice outline | about 2:1, at least 92 um tall | 214.92 x 107.46 um core | signoff_all_8 |
+| Slice pins | inputs west, outputs east, register bus south | 700 pins on their sides, clk on the west edge | signoff_all_8 (check-floorplan) |
+| Channels between slices | at most 12 um | 11.34 um | signoff_all_8 (check of channels) |
+| SLVT share | at most 28% | slice 2.5%, top 2.8% (final netlists) | signoff_all_8 (check-slvt) |
+| Line coverage | at least 90% | slice 100%, top 99.3% | signoff_all_8, dc517f0 |
+| Mutants caught | 85% all, 70% control | slice 28 of 30, 19 of 20; top 27 of 30, 18 of 20 | signoff_all_8; `make ci` at dc517f0 gave the same |
 
-The IR maps of that run are in `runs/img/*_ir_*_signoff_all_5.png`.
+The IR maps of that run are in `runs/img/*_ir_*_signoff_all_8.png`.
 
 ## Status
 
-Closed in release 1.2 (7398a14, signoff_all_5):
+Closed in release 1.3 (dc517f0, signoff_all_8):
 
-- Both levels signed off by one `make signoff` from a clean clone, with both
-  sign-off runs recording their figures (SIGNOFF PASS, 28 and 29 checks),
-  and again as release runs from an empty build folder at 2c76496 (SIGNOFF
-  PASS, 29 and 30 checks; signoff_all_6).
-- The repairs in the table above, each with its test; the netlist shows
-  rst_n's assertion reaching the AXI4-Lite slave only through
-  u_reset.core_hold_n and u_csr_bridge.bridge_up (top_repairs_1).
-- The slice's clock pin is on the west edge, as the pin tables give it.
-- The slice's unread-input waiver covers csr_wdata[31:7] only, and sign-off's
-  structure check passes with it.
-- Flat timing judges hold at SS in both modes, and passes all five analyses.
-- `make ci` passed from a clean clone of 2c76496 with an empty HOME (12 of
-  12 steps, 17 minutes 24 seconds beside a sign-off run; mutants_6).
-- The top's own power in the lock storm is 27.88 mW, below release 1.0's
-  28.35 mW, which meets the aim that release 1.1 missed.
+- A reorder slot is outstanding, and a granted descriptor the holder of its
+  atomic entry, only from its dsp\_ transfer; the slice run `undispatched`
+  shows both (undispatched_1).
+- Both levels signed off by one `make signoff` from a clean clone in an
+  empty build folder: the slice as a release run (SIGNOFF PASS, 29 checks,
+  record 16 of 16 against signoff_all_7's figures), the top recording its
+  figures (SIGNOFF PASS, 29 checks, 17 figures written).
+- The top's views agree with sign-off within 0.5 ps at every port group's
+  worst arc at SS and FF (views_7), which release 1.2 missed on the scan
+  group.
+- The hold ECO round of the new layout costs no setup: the least setup at
+  a buffered endpoint was +294.1 ps (top_slack_8).
+- `make ci` passed from a clean clone of dc517f0 with an empty HOME (12 of
+  12 steps, 929 s beside the top's sign-off; the slice's mutant check
+  catches 28 of 30 and 19 of 20, with survivor 25 of signoff_all_7 caught
+  by the reworked holder case; mutants_7).
 - The csr_clk skew against clk that the block tolerates is given per mode and
   corner in the integration notes, section 1.
 
 Open items:
 
-- The top's views miss the 5 ps target on the scan group's setup arc (7.7 ps
-  at SS, 6.1 ps at FF, on the safe side; views_5); it stands in
-  signoff/pending. The cause (views_6): four scan inputs have 26 to 36 um of
-  wire before their first cell, which a view lumps at the pin; at those
-  ports the views also read hold up to 11.2 ps above sign-off, and the
-  integration notes (section 9) say so. The mend is a buffer at those pins
-  in the route stage, which needs a new top layout and sign-off.
-- The hold ECO's target of 10 ps put buffers on two parser inputs whose hold
-  was already +7.4 and +7.8 ps, and took top setup from +43.2 to +16.9 ps
-  (top_slack_7). A round with a 5 ps target needs a new sign-off run of the
-  top.
-- The top's worst clock-pin slew at TT rose to 56.2 ps (limit 60 ps) at
-  g_rx[0].u_rx_link.in_data[13]. It is one BUFx2 delay buffer that the route
-  stage put ahead of 22 early port registers of one leaf net
-  (signoff_all_6); sizing that buffer to its load needs a new top layout.
-- Mutant survivors stay listed: slice 0, 4, 90 and 97 as in earlier runs
-  (the slice run egress_slots, added after signoff_all_5, caught 14, 30 and
-  91 in the mutant check of `make ci` at 14e2ee5); top 2, 6 and 26 (shown
-  equivalent at the top's ports in mutants_4, on RTL before release 1.1;
-  survivor 2 now lies in the rewritten link scheduler, in a reset branch of
-  the same form, and was not simulated again) and 91 and 94 (mutants_3). The
-  top run core_recorded, added after signoff_all_5, caught top survivor 0 in
-  `make ci` at 2c76496 (mutants_6).
+- The top's sign-off of release 1.3 recorded its figures; a release run of
+  the top (`SIGNOFF_TOP=release`, compared with those figures) has not been
+  made. The slice's has (signoff_all_8).
+- The route stage still puts no buffer at the scan inputs, so their pins
+  keep wire before the first cell, which a view lumps at the pin. On this
+  layout the largest difference that this gives is 3.6 ps at scan_in[9]
+  (views_7), inside the 5 ps target; a later layout can miss it again, as
+  release 1.2's did (views_6).
+- Flat timing reads the register-bus crossing's hold at FF at +3.0 ps
+  (u_csr_bridge.bus_addr[5] from u_csr_axi.request_addr[7]), where sign-off
+  reads +10.4 ps at that end; the difference was not traced on this layout
+  (flat_hold_1 traced one of its kind to the flow's timer model). The hold
+  ECO's target counts sign-off's reading, so the chip must keep csr_clk
+  within 3.0 ps early of clk at the pins (integration notes, section 1).
+- The route stage still gives each group of early port registers one BUFx2
+  delay buffer, whatever its load: release 1.2's layout read 56.2 ps of
+  clock-pin slew at TT from one such buffer (signoff_all_6); this layout's
+  worst is 28.5 ps, at u_reset.g_slice_chain[6].stage[0], under the 60 ps
+  limit, but the stage was not changed.
+- Mutant survivors stay listed: slice 0, 27 and 90 (read against the RTL
+  in mutants_7, where no test was found that tells them apart from the
+  design; no tool proved them equivalent); top 2, 6 and 26
+  (shown equivalent at the top's ports in mutants_4, on RTL before release
+  1.1; survivor 2 now lies in the rewritten link scheduler, in a reset
+  branch of the same form, and was not simulated again) and 91 and 94
+  (mutants_3).
+- The top's timing repair now holds 5,377 setup-rebuffering cells, which
+  release 1.2's layout did not have; their cause has not been traced.
 - Clocking the top's input registers early did not hold after routing
-  (top_buffers_2, H1), and the dispatch queues' entries keep some 3,500 hold
-  cells against the skew between their gated branches.
+  (top_buffers_2, H1), and the dispatch queues' entries keep hold cells
+  against the skew between their gated branches.
 - `dsp_seq` leaves every slice and nothing at the top uses it. The interface
   gives the cluster sideband no sequence field (sections 4.3 and 5.7), so the
   port and the logic that serves only it should be removed from the slice.
   That change needs a new layout and sign-off of both levels and has not been
   made.
-- Sign-off's DRC deck runs on sampled windows (614 of the top's 3,069, 49 of
-  the slice's 242); a run over the whole GDS has not been done.
+- Sign-off's DRC deck runs on sampled windows (614 of the top's 3,069 windows,
+  49 of the slice's 242); a run over the whole GDS has not been done.
 - A slice's power is counted from the slice bench's own workload run, not
   from its activity in the lock storm.
 - scripts/reference_arrivals.tcl, scripts/flat_timing.tcl and
