@@ -127,7 +127,9 @@ Open items:
 
 - The top's sign-off of release 1.3 recorded its figures; a release run of
   the top (`SIGNOFF_TOP=release`, compared with those figures) has not been
-  made. The slice's has (signoff_all_8).
+  made. The slice's has (signoff_all_8). The top's rows of runs/signoff.csv
+  are committed in 0996c79, so such a run starts from that commit or a
+  later one.
 - The route stage still puts no buffer at the scan inputs, so their pins
   keep wire before the first cell, which a view lumps at the pin. On this
   layout the largest difference that this gives is 3.6 ps at scan_in[9]
