@@ -559,8 +559,9 @@ pulse.
 Writes to RO registers and to words that hold no register are ignored and
 return OKAY. Bits that the register tables do not list read 0, and writes to
 them are ignored. A read of CLEAR returns 0. Writing 1 to a W1C bit clears it,
-and writing 0 leaves it. Counters have 32 bits and wrap. The CAM peak restarts
-after a clear from the entries then in use.
+and writing 0 leaves it. Counters have 32 bits and wrap. The CAM peak follows
+the entries in use one cycle later, so a read can return it one below them,
+and it restarts after a clear from the entries then in use.
 
 HOLDER shows the holder of one CAM entry. A write sets the selector from
 bits 6:0 and ignores the other bits. A read returns the selector with the
