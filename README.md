@@ -19,14 +19,18 @@ their table in `runs/index.rst`. The tools and their versions are in
 
 ## Release 1.3
 
-Release 1.3 is commit dc517f0. It repairs the slice's check of completions,
-releases and asg\_ against the dispatch (Interface 5.7 and 6.5): a reorder
-slot counts as outstanding, and a granted atomic descriptor as the holder,
-only from the dsp\_ transfer that carries it. In release 1.2 a completion to
-the slot of an ordered descriptor that still waited in the ready list for a
-dispatch credit was applied, and a release to a granted but undispatched
-holder passed the lock to the next waiter (undispatched_1). The slice run
-`undispatched` fails on release 1.2's RTL and passes on 1.3's.
+Release 1.3 is commit fc8cf38. Its RTL, constraints, flow and layout inputs
+are those of commit dc517f0, from which signoff_all_8 built and signed off
+both levels; the commits between them change records and documents only, the
+last of them Interface 7.4, which now states that the CAM peak follows the
+entries in use one cycle later. Release 1.3 repairs the slice's check of
+completions, releases and asg\_ against the dispatch (Interface 5.7 and 6.5):
+a reorder slot counts as outstanding, and a granted atomic descriptor as the
+holder, only from the dsp\_ transfer that carries it. In release 1.2 a
+completion to the slot of an ordered descriptor that still waited in the ready
+list for a dispatch credit was applied, and a release to a granted but
+undispatched holder passed the lock to the next waiter (undispatched_1). The
+slice run `undispatched` fails on release 1.2's RTL and passes on 1.3's.
 
 Both levels have a new layout, with a new hold ECO round of the top (46
 buffers ahead of 43 endpoints below 10 ps of hold, most of them on the
@@ -37,9 +41,8 @@ layouts from the committed files and gave SIGNOFF PASS on both levels:
 `pow_slice` as a release run (29 passed, record 16 of 16 against the figures
 that signoff_all_7 recorded at 9c5a8b7, all of which came out the same),
 `pow_top` recording its figures to runs/signoff.csv (29 passed). Every
-project step passed (floorplan, checks, flat timing, IR maps). The commits
-after dc517f0 change records and documents only. Every figure below is from
-signoff_all_8 unless its source names another run.
+project step passed (floorplan, checks, flat timing, IR maps). Every figure
+below is from signoff_all_8 unless its source names another run.
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
