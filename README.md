@@ -124,7 +124,8 @@ Closed in release 1.3 (dc517f0, signoff_all_8):
   catches 28 of 30 and 19 of 20, with survivor 25 of signoff_all_7 caught
   by the reworked holder case; mutants_7), and again, with the same mutant
   figures, from a clean clone of 2336be4 (records and documents after
-  dc517f0) in 823 s on an idle machine.
+  dc517f0) in 823 s on an idle machine, and from a clean clone of the
+  release commit fc8cf38 in 966 s.
 - The csr_clk skew against clk that the block tolerates is given per mode and
   corner in the integration notes, section 1.
 
