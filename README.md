@@ -105,7 +105,7 @@ The IR maps of that run are in `runs/img/*_ir_*_signoff_all_8.png`.
 
 ## Status
 
-Closed in release 1.3 (dc517f0, signoff_all_8):
+Closed in release 1.3 (fc8cf38; signed off at dc517f0 in signoff_all_8):
 
 - A reorder slot is outstanding, and a granted descriptor the holder of its
   atomic entry, only from its dsp\_ transfer; the slice run `undispatched`
